@@ -1,0 +1,180 @@
+// Upsampler: range-weighted bilinear transmission of four taps, stages r3 to r7.
+module dhz_upsample (
+  input  logic             clk_pix,
+  input  logic             rst_n,
+
+  // LUMA STAGE (r2)
+  input  logic             lu_valid,
+  input  logic             lu_sof,
+  input  logic             lu_eol,
+  input  logic [29:0]      lu_rgb,
+  input  logic [3:0]       fraction_x,       // column bits 3:0
+  input  logic [3:0]       fraction_y,       // line bits 3:0
+  input  logic             lu_pass,
+  input  logic [7:0]       luma,
+  input  logic [31:0]      tap0,
+  input  logic [31:0]      tap1,
+  input  logic [31:0]      tap2,
+  input  logic [31:0]      tap3,
+  input  logic             window_pass,
+
+  // FRAME VALUES
+  input  logic             recovering,
+  input  logic [15:0][7:0] range_table,
+  input  logic [7:0]       t0,
+
+  // WEIGHTED TRANSMISSION (r7)
+  output logic             us_valid,
+  output logic             us_sof,
+  output logic             us_eol,
+  output logic             us_pass,
+  output logic [29:0]      us_rgb,
+  output logic [15:0]      us_weight_sum,
+  output logic [27:0]      us_denominator,
+  output logic             us_busy           // a pixel in r3 to r7
+);
+
+  // TAPS
+  logic [3:0][31:0] tap;
+  logic [3:0][11:0] tap_a;
+  logic [3:0][11:0] tap_b;
+  logic [3:0][7:0]  tap_luma;
+
+  assign tap = {tap3, tap2, tap1, tap0};
+
+  for (genvar k = 0; k < 4; k++) begin : g_fields
+    assign tap_a[k]    = tap[k][31:20];
+    assign tap_b[k]    = tap[k][19:8];
+    assign tap_luma[k] = tap[k][7:0];
+  end
+
+  // FRAME REGISTER
+  // T0 is taken with the first pixel of a recovered frame. Until then the tail
+  // of an earlier frame may still use the old value.
+  logic [7:0] frame_t0;
+
+  always_ff @(posedge clk_pix) begin
+    if (lu_valid && lu_sof && recovering) begin
+      frame_t0 <= t0;
+    end
+  end
+
+  // CONTROL PIPELINE
+  logic [7:3]        valid;
+  logic [7:3]        sof;
+  logic [7:3]        eol;
+  logic [7:3]        pass;
+  logic [7:3][29:0]  rgb;
+
+  always_ff @(posedge clk_pix or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      sof   <= '0;
+      eol   <= '0;
+      pass  <= '0;
+    end else begin
+      valid <= {valid[6:3], lu_valid};
+      sof   <= {sof[6:3], lu_sof};
+      eol   <= {eol[6:3], lu_eol};
+      pass  <= {pass[6:3], lu_pass | window_pass | !recovering};
+    end
+  end
+
+  always_ff @(posedge clk_pix) begin
+    rgb <= {rgb[6:3], lu_rgb};
+  end
+
+  assign us_valid = valid[7];
+  assign us_sof   = sof[7];
+  assign us_eol   = eol[7];
+  assign us_pass  = pass[7];
+  assign us_rgb   = rgb[7];
+  assign us_busy  = |valid;
+
+  // R3: RANGE WEIGHTS, BILINEAR WEIGHTS, SLOPE PRODUCTS
+  logic [4:0]              left;
+  logic [4:0]              right;
+  logic [4:0]              upper;
+  logic [4:0]              lower;
+  logic [3:0][4:0]         weight_x;
+  logic [3:0][4:0]         weight_y;
+  logic [3:0][8:0]         distance;
+  logic [3:0][8:0]         magnitude;
+  logic [3:0][3:0]         range_index;
+  logic [3:0][7:0]         range_weight_r3;
+  logic [3:0][8:0]         bilinear_r3;
+  logic [3:0][20:0]        slope_r3;         // a * Y, signed
+  logic [3:0][11:0]        offset_r3;        // b, signed
+
+  assign left     = 5'd16 - {1'b0, fraction_x};
+  assign right    = {1'b0, fraction_x};
+  assign upper    = 5'd16 - {1'b0, fraction_y};
+  assign lower    = {1'b0, fraction_y};
+  assign weight_x = {right, left, right, left};
+  assign weight_y = {lower, lower, upper, upper};
+
+  for (genvar k = 0; k < 4; k++) begin : g_r3
+    assign distance[k]    = {1'b0, luma} - {1'b0, tap_luma[k]};
+    assign magnitude[k]   = distance[k][8] ? 9'd0 - distance[k] : distance[k];
+    assign range_index[k] = magnitude[k][7:4];
+
+    always_ff @(posedge clk_pix) begin
+      range_weight_r3[k] <= range_table[range_index[k]];
+      bilinear_r3[k]     <= 9'(weight_x[k] * weight_y[k]);
+      slope_r3[k]        <= signed'(tap_a[k]) * signed'({1'b0, luma});
+      offset_r3[k]       <= tap_b[k];
+    end
+  end
+
+  // R4: TAP WEIGHTS AND TAP TRANSMISSIONS
+  logic [3:0][15:0] weight_r4;
+  logic [3:0][12:0] transmission_r4;     // signed
+
+  for (genvar k = 0; k < 4; k++) begin : g_r4
+    logic signed [20:0] slope_rounded;
+
+    assign slope_rounded = (signed'(slope_r3[k]) + 21'sd128) >>> 8;
+
+    always_ff @(posedge clk_pix) begin
+      weight_r4[k]       <= 16'(bilinear_r3[k] * range_weight_r3[k]);
+      transmission_r4[k] <= 13'(slope_rounded + 21'(signed'(offset_r3[k])));
+    end
+  end
+
+  // R5: WEIGHTED TRANSMISSIONS AND WEIGHT SUM
+  logic [3:0][28:0] product_r5;          // signed
+  logic [15:0]      weight_sum_r5;
+
+  for (genvar k = 0; k < 4; k++) begin : g_r5
+    always_ff @(posedge clk_pix) begin
+      product_r5[k] <= signed'({1'b0, weight_r4[k]}) * signed'(transmission_r4[k]);
+    end
+  end
+
+  always_ff @(posedge clk_pix) begin
+    weight_sum_r5 <= weight_r4[0] + weight_r4[1] + weight_r4[2] + weight_r4[3];
+  end
+
+  // R6: SUMS AND TRANSMISSION FLOOR
+  logic [29:0] product_sum_r6;           // signed
+  logic [23:0] floor_r6;
+  logic [15:0] weight_sum_r6;
+
+  always_ff @(posedge clk_pix) begin
+    product_sum_r6 <= 30'(signed'(product_r5[0])) + 30'(signed'(product_r5[1]))
+                    + 30'(signed'(product_r5[2])) + 30'(signed'(product_r5[3]));
+    floor_r6       <= frame_t0 * weight_sum_r5;
+    weight_sum_r6  <= weight_sum_r5;
+  end
+
+  // R7: CLAMP
+  logic take_sum;
+
+  assign take_sum = !product_sum_r6[29] & (product_sum_r6[28:0] > {5'd0, floor_r6});
+
+  always_ff @(posedge clk_pix) begin
+    us_denominator <= take_sum ? product_sum_r6[27:0] : {4'd0, floor_r6};
+    us_weight_sum  <= weight_sum_r6;
+  end
+
+endmodule
