@@ -1,0 +1,71 @@
+export DESIGN_NAME = dhz
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR
+
+# SOURCES
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/dhz_func.sdc
+
+# KIT
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# MACROS
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit
+# slip for 0.064 pF that stops the resizer (RSZ-0169). The top Makefile
+# points SRAM_LIB_DIR at copies with the value mended.
+export SRAM_LIB_DIR ?= $(PLATFORM_DIR)/lib
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
+
+# Synthesis maps against the slow corner, where the design is closed.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# Flat synthesis keeps each cell's hierarchical name (u_store.u_gs0.u_macro),
+# which the floorplan scripts search by. The area script of ABC maps for
+# delay and gave the faster netlist on this kit.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# FLOORPLAN
+export CORE_UTILIZATION_TARGET = 0.53
+export DIE_ASPECT = 1.25
+export CORE_MARGIN_UM = 10
+export MACRO_CHANNEL_UM = 90
+export MACRO_HALO_UM = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS_CLK = 9
+export SCAN_CHAINS_PCLK = 1
+
+# CLOCK TREE
+export CTS_BUF_DISTANCE_UM = 400
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTE
+# Metal2 carries the pin access of every row, so it is left the most room.
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
