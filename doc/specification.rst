@@ -300,3 +300,12 @@ handshake, repeated whenever the previous one has ended, so the status
 registers are at most 20 pclk cycles old. A snapshot is copied into the status
 registers in one pclk cycle, so each register read is whole, but two reads in
 sequence may come from different snapshots.
+
+Size
+----
+
+The window depth is 16 entries, the end of its range of 16 to 48 nearest the
+planned 31,000 cells. The count is still above it, so the planned size is
+corrected from the measured count to about 43,000 standard cells after
+synthesis and 49,000 placed, with the function whole. The measured figures
+are in the run record of ``place-1``.
