@@ -1,0 +1,490 @@
+Odivelas-DHZ design plan
+========================
+
+Odivelas-DHZ removes haze from the camera stream between the tone mapper
+(west) and the output formatter (east). We gather dark-channel statistics of
+each frame on a grid of nodes 16 pixels apart, refine a transmission map on
+that grid with a guided filter, and recover every pixel of the following frame
+from the refined grid. The block is one flat level, ``dhz``, on IHP SG13G2 at
+120 MHz at the slow corner (1.08 V, 125 C), with eight SRAM macros. It has
+about 43,000 standard cells after synthesis and 49,000 after placement.
+
+We keep the block flat. A flat OpenROAD run of this size fits the machine, and
+one level needs no abstracts and no split of budgets between levels.
+
+The exact arithmetic is in :doc:`specification`, and the ports and registers
+are in :doc:`interface`.
+
+Units and data flow
+-------------------
+
+Pixels enter at the west edge and leave at the east edge 18 cycles later. The
+statistics and the refinement run beside the stream at the rate of grid rows,
+and their only way into the pixel path is the grid store.
+
+=================== ================================================= =================
+Module              Function                                          Memory
+=================== ================================================= =================
+``dhz_frame``       input register, frame acceptance, pixel and line
+                    counters, format errors, active bank
+``dhz_luma``        luma (8 bit, saturated) and dark value of a pixel
+``dhz_stats``       dark minimum, luma sum and brightest pixel of      ST, 256x64
+                    each node, band accumulators
+``dhz_airlight``    brightest dark-channel node, frame-to-frame
+                    filter of the atmospheric light
+``dhz_refine``      raw transmission, box means, a and b, second box   RB0, RB1, 256x48
+                    mean
+``dhz_divider``     iterative divider shared by the refinement
+``dhz_grid_store``  node store, refinement writes against prefetch    GS0 to GS4, 512x64
+                    reads
+``dhz_window``      ``WINDOW_DEPTH`` x 32 bits in flops, four read
+                    ports, two write ports, prefetch
+``dhz_upsample``    range and bilinear weights of four taps,
+                    weighted transmission, clamp
+``dhz_recover``     reciprocal, gain, recovery of three channels,
+                    output register
+``dhz_apb``         APB slave and registers on ``pclk``
+``dhz_cdc``         hold, pending and status banks, handshakes
+                    between ``pclk`` and ``clk``
+=================== ================================================= =================
+
+The macros, the clock gates and the synchronizers sit behind the wrappers
+``dhz_sram_512x64``, ``dhz_sram_256x64``, ``dhz_sram_256x48``,
+``dhz_clock_gate``, ``dhz_sync`` and ``dhz_reset_sync``. The SRAM wrappers tie
+the BIST pins inactive and ``A_DLY`` high. The clock-gate wrapper holds one
+``sg13g2_slgcp_1`` whose test enable is ``scan_en`` or ``test_mode``.
+
+``WINDOW_DEPTH`` is 16, the low end of its range of 16 to 48, set from the
+measured size (see Size). It changes area only. Throughput stays at one pixel
+per cycle.
+
+Grid and refinement
+-------------------
+
+Node (i, j) sits at pixel (16i, 16j), so a 1280 x 960 frame has 81 x 61 nodes
+and a 160 x 96 frame has 11 x 7. Each node collects the 16 x 16 pixels nearest
+to it, clipped at the frame edge, and node row j is complete after line
+16j + 7.
+
+Luma saturates at 255, so the sum of a node's 256 luma values fits 16 bits.
+ST holds two banks of 81 band accumulators of 64 bits each. One bank fills
+while the refinement reads the other. The statistics own the ST port whenever
+they need it, because the stream cannot wait. A refinement read that loses is
+repeated in the next cycle.
+
+The refinement works once per node row and trails the statistics by two rows.
+When row j completes, it forms the raw transmission of row j, the box means and
+a, b of row j - 1, and the second box mean of row j - 2, which it writes to the
+store. RB0 keeps the luma and raw transmission of two node rows, and RB1 keeps a
+and b of two node rows. Both divisions (dark / A and cov / (var + eps)) go
+through the one divider. At about 40 cycles a node, a node row of 81 nodes
+needs about 3,300 cycles against a band of 16 lines x 1,600 clocks = 25,600
+cycles.
+
+After the last line of a frame, the last two node rows are finished and the
+atmospheric light is filtered. This flush sets the minimum vertical blanking,
+which the specification gives per frame size. A coefficient set is the grid of
+af, bf and node luma together with the light that made it. The set made from
+frame n recovers frame n + 1, which is the fixed lag of one frame. After reset
+or a change of frame size, frame 0 only measures the light, frame 1 is refined
+with it, and frame 2 is the first recovered frame.
+
+Grid store and window
+---------------------
+
+A 64-bit store word holds two horizontally adjacent nodes, each as af (12
+bits), bf (12 bits) and luma (8 bits). A node row takes 41 words at linear
+address 41j + k, and the macro is the address divided by 512. The full frame
+uses 61 x 41 = 2,501 of the 2,560 words.
+
+The store is updated in place. The window reads store row r for the last time
+in line 16r + 15, and the refinement writes that row again after line
+16r + 39, so 24 lines separate the last read from the next write. Prefetch
+reads win the store port. A refinement write waits in a two-entry buffer, and
+the refinement stalls while the buffer is full.
+
+The window holds ``WINDOW_DEPTH`` / 2 node columns of each of the two node rows
+around the current line, as a ring over columns. A prefetched word fills two
+entries through the two write ports. The four read ports give the taps (i, j),
+(i + 1, j), (i, j + 1) and (i + 1, j + 1) for i = x / 16. Each tap reads only
+its own row (taps 0 and 1 row j, taps 2 and 3 row j + 1) through a
+``WINDOW_DEPTH`` / 2-way multiplexer, which is 8-way at 16 entries. The read
+takes one cycle from the column register at s1 to the operand register at r2.
+We first planned one multiplexer over all entries per tap. A tap never needs
+the other row, so the narrower multiplexer is smaller and shorter.
+
+Within a line the window needs one store word per 16 pixels (two nodes of one
+row per word, two rows), well below one read per cycle. The first columns of a line are fetched in the horizontal
+blanking, which must be at least 16 cycles. A pixel that needs a column the
+window does not hold is a window error, and the frame passes through from there
+on.
+
+Pixel pipeline
+--------------
+
+The pipeline advances every cycle. The valid bit and the sync marks travel with
+the data, so the latency is exactly 18 cycles and gaps in ``vi_valid`` reach the
+output unchanged. The formatter allows up to 20 cycles, so two cycles are left.
+
+======== ========================================================= ============
+Stage    Work                                                      Clock
+======== ========================================================= ============
+s0       input register at the west pins                           ``clk``
+s1       qualified pixel, column and line, active bank at sof      ``clk``
+r2       luma and dark value, window read of the four taps         ``clk``
+r3       range and bilinear weights, af x Y                        ``clk_pix``
+r4       tap weights, tap transmissions                            ``clk_pix``
+r5       weight x transmission of each tap, sum of weights         ``clk_pix``
+r6       weighted sum, T0 x sum of weights                         ``clk_pix``
+r7       clamp of the denominator                                  ``clk_pix``
+r8       leading one of the denominator                            ``clk_pix``
+r9       normalized mantissa and seed index                        ``clk_pix``
+r10      seed lookup                                               ``clk_pix``
+r11      g = m x r0                                                ``clk_pix``
+r12      Newton step r1 = r0 x (65536 - g)                         ``clk_pix``
+r13      sum of weights x r1                                       ``clk_pix``
+r14      gain shift, rounding and saturation                       ``clk_pix``
+r15      (I - A) x gain, three channels                            ``clk_pix``
+r16      rounding, add A, clamp, pass-through select               ``clk_pix``
+r17      output register at the east pins                          ``clk``
+======== ========================================================= ============
+
+No stage holds more than one multiply, and no multiply shares a stage with a
+wide add and compare. At the slow corner a 16 x 16 multiply with its rounding
+takes most of a cycle, which is why the reciprocal and the gain each take
+several stages. The clamp comes before the reciprocal and every range-table
+entry is at least 1, so the reciprocal never sees zero, a negative value or a
+value below 4,096.
+
+Per-frame values (the recovery flag, the light of the coefficient set and the
+active bank fields) are sampled at r2 or later. The active bank changes at the
+edge that moves the sof pixel into s1, so a pixel at s1 must not sample them.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` is the pixel clock at 120 MHz (8.333 ns) and ``pclk`` the APB clock at
+50 MHz (20 ns), asynchronous to each other. In scan shift both run at 25 MHz.
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain. Configuration crosses from ``pclk`` to ``clk``
+as a bank held stable under a request and acknowledge handshake, and status
+returns the same way. Only the request and acknowledge bits go through
+``dhz_sync``. The banks are sampled after the synchronized request arrives, so
+their paths are bounded by a maximum delay rather than timed as synchronous.
+
+Two clock gates are placed where the trunk enters the logic band.
+
+================ ==================================== ==========================================
+Gate             Clocks                               Enable
+================ ==================================== ==========================================
+``u_gate_grid``  refinement, divider, airlight         ``grid_busy``, ``row_ready``, frame start
+                                                       and frame end
+``u_gate_pix``   pixel datapath r3 to r16             ``lu_valid`` or ``pix_busy``
+================ ==================================== ==========================================
+
+The enables are ORs of register outputs. The gates take the clock about 1.7 ns
+before the flops that launch their enables (0.5 ns against 2.2 ns in the budget
+below), so the enable path loses that much of its cycle. About 5.6 ns remain,
+which is ample for one OR gate.
+
+Scan uses ten chains, kept apart by domain. Chains 0 to 8 hold the ``clk``
+flops and chain 9 the ``pclk`` flops. The nine ``clk`` chains are balanced by
+flop count and stitched in placement order. ``test_mode`` holds both reset
+synchronizers released and the clock gates open. The scan ports exist in the
+RTL and are tied off there, so the RTL, the netlist and the LEF carry the same
+ports.
+
+In place-1 the chains hold 5,232 scan flops (``sg13g2_sdfrbpq_1``). Chains 0
+to 8 have 525 or 526 flops each, and chain 9 has 506. On each synchronizer the
+first stage sits on the chain right ahead of the second.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.25:1 (width to height) at 53% starting
+utilization, counted as standard cells plus macros over the core. We set die
+and core explicitly with a small margin and no power ring. The die, not the
+core, carries the 1.25:1 ratio, because the die is what the LEF gives the chip.
+
+The macro area follows from the macro sizes.
+
+=========== =================== ============ ===== ============
+Macro       Size (um)           Area (um2)   Count Total (um2)
+=========== =================== ============ ===== ============
+512x64      784.48 x 191.34     150,102      5     750,512
+256x64      784.48 x 118.78     93,181       1     93,181
+256x48      596.48 x 118.78     70,850       2     141,700
+all                                          8     985,392
+=========== =================== ============ ===== ============
+
+With the 614,659 um2 of cells from the flow's synthesis (place-1), the core
+area is (985,392 + 614,659) / 0.53 = 3,019,000 um2. The die is built at
+1,965.60 x 1,572.48 um (1.2500) and the core at 1,945.44 x 1,549.80 um, with
+margins of 10.08 um in x and 11.34 um in y. The core snaps to whole rows, so
+the starting utilization is 53.07% (place-1). Each 10% of extra cell area adds
+about 36 um to the width and 29 um to the height. The outline is fixed at RTL
+freeze from the measured area.
+
+The macros stand in two rows at the north edge and two at the south edge, flush
+with the west and east core edges. Each south inner macro sits one 90 um
+channel above the outer macro on its own side (ST above RB0, RB1 above GS4).
+
+====== ======== ============ ====== ============ ===============================
+Macro  Type     Row          Side   Orientation  Pins face
+====== ======== ============ ====== ============ ===============================
+GS0    512x64   north outer  west   R0           south, into the north channel
+GS1    512x64   north outer  east   R0           south, into the north channel
+GS2    512x64   north inner  west   R0           south, into the logic band
+GS3    512x64   north inner  east   R0           south, into the logic band
+RB0    256x48   south outer  west   MX           north, into the south channel
+GS4    512x64   south outer  east   MX           north, into the south channel
+ST     256x64   south inner  west   MX           north, into the logic band
+RB1    256x48   south inner  east   MX           north, into the logic band
+====== ======== ============ ====== ============ ===============================
+
+In R0 the signal pins of these macros lie on the bottom edge on Metal2, so MX
+turns them to the north. The macros block Metal1 to Metal4, and Metal5 runs
+east to west. No signal can therefore cross a macro from north to south, and
+every vertical connection uses a central gap.
+
+Heights of the macro rows, from the core edges inward:
+
+* north: 191.34 + 90 + 191.34 = 472.7 um (outer row, north channel, inner
+  row)
+* south, east: 191.34 + 90 + 118.78 = 400.1 um (GS4, south channel, RB1)
+* south, west: 118.78 + 90 + 118.78 = 327.6 um (RB0, south channel, ST)
+* logic band: 1,549.80 - 472.7 - 400.1 = 677 um, from y = 411.46 um to
+  1,088.46 um (place-1)
+
+ST therefore stands 72.56 um lower than RB1, and the band reaches down to it at
+the west. A level south inner row would have left a channel of 162.6 um above
+RB0.
+
+Widths of the central gaps (place-1):
+
+* north rows: 1,945.44 - 2 x 784.48 = 376.5 um
+* south rows: 1,945.44 - (596.48 + 784.48) = 564.5 um
+
+Every macro has a 10 um halo, made by cutting the rows. The channels hold the
+registers beside the macro pins, in 17 rows each and 20 rows between RB0 and ST
+(place-1). Their signals leave through the central gaps. The north gap carries
+the registered data and controls of GS0 and GS1 (about 140 signals each) and
+the clock trunk. On Metal2 and Metal4 at a pitch of 0.48 um it offers about
+1,570 vertical tracks, so these signals need under a fifth of them. In the
+channel itself, the 140 signals of one macro run on Metal3 and Metal5, which
+give about 420 horizontal tracks across 90 um.
+
+The logic band runs west to east between the inner rows. The input registers
+and the statistics are placed at the west, the refinement in the middle beside
+both gaps, the window and the upsampler east of the middle, and the recovery
+and output registers at the east. The APB registers and the synchronizers sit
+in the south central gap beside their pins.
+
+======================== ========== =========================================
+Pins                     Edge       Place
+======================== ========== =========================================
+``vi_*`` (33)            west       middle of the logic band
+``vo_*`` (33)            east       middle of the logic band
+``clk``, ``rst_n``       north      middle, at the north gap
+APB with ``pclk`` (83)   south      middle, at the south gap
+test (22)                south      middle, beside APB
+======================== ========== =========================================
+
+The power grid uses Metal1 rails along the rows and vertical TopMetal1 stripes
+2.2 um wide at a pitch of 75.6 um, which are the block's supply pins.
+Horizontal Metal5 stripes 1.8 um wide at a pitch of 20 um run only over the
+SRAMs, where they cross the macros' vertical Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!) and connect to them. Over the logic band the rails connect
+straight to TopMetal1, because Metal5 stripes there would run parallel to the
+Metal1 rails and never cross them. TopMetal2 carries nothing and is left to
+the chip. Signals use Metal1 to Metal5.
+
+Clock tree
+----------
+
+The clock enters at the middle of the north edge. The trunk runs down the north
+gap into the band, where the two clock gates sit, and branches from there to
+the flops and the macro clock pins. The north channel is fed straight from the
+trunk in the north gap. The tree is built by script, with the gates ahead of
+the balanced part so that a gate adds no level below it.
+
+Every flop and macro clock pin must see at most 2.7 ns of insertion delay on
+``clk``, to match the tone mapper and the formatter. The budget at the slow
+corner is as follows.
+
+============================================== ===========
+Segment                                        Delay (ns)
+============================================== ===========
+pin to band entry, trunk repeaters             0.5
+clock gate (``sg13g2_slgcp_1``)                0.5
+repeaters and three or four fanout-8 levels    1.2
+sum                                            2.2
+with the 5% late derate                        2.31
+left against the 2.7 ns cap                    0.39
+============================================== ===========
+
+The gate figure is the Liberty delay of ``sg13g2_slgcp_1`` at a heavy load
+(0.33 to 0.47 ns at 39 to 65 fF), rounded up. The farthest sinks are the
+capture registers of GS4 at the east end of the south channel, about 2.3 mm of
+route from the pin. They are ungated, so the extra wire uses the time that a
+gate takes on other branches. A gate placed below the balanced part, or a tree
+with the stock 200 um buffer spacing, misses the cap. These delays are estimates
+from the Liberty tables, and the insertion script checks them on the clock-tree
+and final databases.
+
+The SRAM inputs need a long hold time. From the Liberty tables, at about
+0.1 ns of clock slew and a sharp data edge:
+
+============= ============================ ==============================
+Pin           Hold, slow 1.08 V 125 C      Hold, fast 1.32 V -55 C
+============= ============================ ==============================
+A_DIN         1.03 to 1.09 ns              0.40 to 0.42 ns
+A_ADDR        0.89 to 0.92 ns              0.36 to 0.38 ns
+A_MEN, A_WEN  0.45 to 0.47 ns              0.20 to 0.23 ns
+============= ============================ ==============================
+
+The upper figures are the 256x48 macros. A scan flop (``sg13g2_sdfrbpq_1``)
+gives at least 0.31 ns from clock to output at the slow corner and 0.15 ns at
+the fast corner. Rather than add two delay cells to each of the 573 SRAM inputs
+(1,146 cells), we take the macro clock pins from an earlier point of the tree.
+The early margin E that hold needs at the slow corner is
+
+    E = 1.09 + 0.05 - 0.95 x 0.31 + 0.05 = 0.90 ns
+
+where 0.05 ns is the hold uncertainty, 0.95 the early derate on the launch and
+the last 0.05 ns the derate on the clock branches that the two pins do not
+share. We set E to 1.0 ns at the slow corner, which leaves 0.1 ns. Clock buffers
+are about twice as fast at the fast corner (``sg13g2_buf_8`` 0.12 against
+0.24 ns at the same load), so E there is about 0.5 ns against a need of
+0.42 + 0.05 - 0.95 x 0.15 + 0.03 = 0.36 ns. The slow corner binds. RB0 and RB1
+take their early clock from the grid gate's branch. Note that the SRAM fast view
+is characterized at -55 C and the cell fast view at -40 C.
+
+The early clock costs the SRAM inputs 1.0 ns of setup time and gives the same
+to the capture of the SRAM outputs.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay does not consume them. The port registers must stay close to
+that mean.
+
+==================== ==================================================================
+Path                 Budget
+==================== ==================================================================
+``clk``              8.333 ns, setup uncertainty 0.25 ns, hold 0.05 ns, 5% OCV early
+                     and late on cells and nets
+``pclk``             20 ns, setup uncertainty 0.6 ns, hold 0.05 ns
+shift mode           40 ns on both clocks
+pixel input          3.75 ns outside, 8.333 - 3.75 - 0.25 = 4.33 ns to the input
+                     registers
+pixel output         3.35 ns outside, 8.333 - 3.35 - 0.25 = 4.73 ns from the output
+                     registers
+APB                  10 ns outside each way, 20 - 10 - 0.6 = 9.4 ns inside
+SRAM inputs          8.333 - 0.25 - 1.0 (early clock) - 0.45 (clock to output)
+                     - 0.54 (``A_MEN`` setup) = 6.1 ns for logic and wire, before derate
+SRAM read            clock to ``A_DOUT`` at the slow corner is 6.45 ns (512x64),
+                     5.30 ns (256x48) and 5.19 ns (256x64). For 512x64,
+                     8.333 + 1.0 - 0.25 - 1.05 x 6.45 - 0.2 (setup) = 2.1 ns is left
+                     for the wire to a capture register with no logic in front
+window read          column register, slot lookup, buffered select, 8-way
+                     multiplexer, operand register, in one cycle. About 4 ns is
+                     expected from the Liberty delays, against 8.08 ns
+clock insertion      at most 2.7 ns on ``clk`` to every flop and macro clock pin
+==================== ==================================================================
+
+``apb_prdata`` is registered in the setup phase, and ``apb_pready`` and
+``apb_pslverr`` come from registers, so the 9.4 ns inside the block carries
+only wire and buffering. Without the early clock the SRAM read would keep about
+1.1 ns for the wire. The window and SRAM figures are estimates from the Liberty
+tables until the routed run reports them.
+
+The kit's SRAM Liberty gives ``A_DOUT`` a max_capacitance of 6.4e-14 pF, a unit
+slip for 0.064 pF, and the resizer stops on it. The flow therefore reads copies
+of those files made under ``build/`` with 0.064, and the SDC sets 0.064 pF on
+the same pins.
+
+Placement (place-1) was timed at the slow corner with ideal clocks and
+estimated parasitics.
+
+=============== ========= =====================================================
+Check           place-1   Worst paths
+=============== ========= =====================================================
+setup WNS       -0.13 ns  ``u_upsample`` weight r4 to product r5 (w x t
+                          multiply), ``u_frame`` active bank to ``u_refine``
+                          accumulator, ``u_refine`` phase to Horner
+setup TNS       -0.25 ns
+hold WNS        -0.66 ns  SRAM ``A_DIN`` pins, before the clock tree
+=============== ========= =====================================================
+
+The clock tree, routing and hold repair are not built yet. The SRAM hold
+relies on the early macro clock, which comes with the clock tree.
+
+Size
+----
+
+We count cells without fill and physical cells. The hierarchical Yosys
+synthesis (synth-hier-1, ``make unit-cells``) maps each unit to the slow
+library without buffering. The planned figures are those of the first size
+estimate, with the window at 16 entries, and some cover a group of units.
+
++------------------------------------+-----------+----------------------+
+| Unit                               | Planned   | synth-hier-1         |
++====================================+===========+======================+
+| ``dhz_window``, 16 entries         | 2,500     | 2,815                |
++------------------------------------+-----------+----------------------+
+| ``dhz_upsample``                   | 12,000    | 11,264               |
++------------------------------------+           +----------------------+
+| ``dhz_recover``                    |           | 8,980                |
++------------------------------------+-----------+----------------------+
+| ``dhz_refine``                     | 4,000     | 5,936                |
++------------------------------------+           +----------------------+
+| ``dhz_divider``                    |           | 610                  |
++------------------------------------+-----------+----------------------+
+| ``dhz_stats``                      | 2,100     | 1,146                |
++------------------------------------+           +----------------------+
+| ``dhz_airlight``                   |           | 1,131                |
++------------------------------------+-----------+----------------------+
+| ``dhz_grid_store``                 | 1,500     | 1,211                |
++------------------------------------+-----------+----------------------+
+| ``dhz_luma``                       | not       | 736                  |
+|                                    | counted   |                      |
++------------------------------------+-----------+----------------------+
+| ``dhz_frame``                      | 2,500     | 849                  |
++------------------------------------+           +----------------------+
+| ``dhz_apb``                        |           | 919                  |
++------------------------------------+           +----------------------+
+| ``dhz_cdc``                        |           | 1,742, plus six      |
+|                                    |           | 2-cell synchronizers |
++------------------------------------+-----------+----------------------+
+| top, with two reset synchronizers  | not       | 99 + 8               |
+| and two clock gates                | counted   |                      |
++------------------------------------+-----------+----------------------+
+| block                              | 24,600    | 37,458 and 8 macros  |
++------------------------------------+-----------+----------------------+
+
+The planned 12,000 for upsample and recover includes the pixel delay line that
+they carry. The planned block figure leaves out the 7,000 cells first planned
+for the clock tree, repair and ties, which this synthesis does not make. At 32
+entries the same synthesis gave 39,823 cells, with 5,105 in the window
+(synth-hier-1), so each 16 entries of depth move the count by about 2,400. We
+set ``WINDOW_DEPTH`` to 16, the end of its range nearest the planned 31,000,
+and the count is still above it. The two main causes are these:
+
+* upsample and recover hold about 2,950 partial-product bits, not 2,300
+* the refinement keeps about 890 flops of three-column windows and capture
+  registers
+
+The flow's synthesis (place-1) gives 42,879 standard cells once ABC's buffers
+are removed, ties included, with a cell area of 614,659 um2. Placement adds
+5,146 repair buffers, and the tie grouping below adds 817 tie cells, for
+48,842 placed cells and no physical cells (place-1). The corrected planned
+size is therefore about 43,000 cells after synthesis and 49,000 placed, with
+the function whole. The clock tree and hold repair will add to the placed
+count.
+
+Tie cells are grouped so that each serves up to 8 neighbouring loads within
+100 um, which gives 677 tie-high and 142 tie-low cells in place-1. Most
+tie-high loads are the reset pins of flops that have no reset.
