@@ -648,9 +648,11 @@ module dhz_tb;
     lag_checked = 1'b1;
   endtask
 
+  // The last three frames are a dimmed haze scene, so the light that refines frame 9 has a minimum
+  // channel just above 128.
   task automatic test_scenes();
     power_on(CFG_SCENES);
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 11; k++) begin
       play_frame(k, 0, 1'b1, k == 3 || k == 6);
       play_vblank(k);
     end
