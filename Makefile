@@ -157,3 +157,18 @@ unit-cells:
 
 cell-count:
 	COUNT_DB=$(COUNT_DB) $(OPENROAD) flow/scripts/cell_count.tcl
+
+# OWN CHECKS
+# Shift simulation through every scan chain. SCAN_DB names another database,
+# and SCAN_BREAK=K cuts chain K in the netlist to see the check fail.
+.PHONY: check-scan check-xprop
+SCAN_DB ?= $(BUILD)/3_3_detail_place.odb
+check-scan:
+	SCAN_DB=$(SCAN_DB) SCAN_REPORT=$(BUILD)/reports/scan_chains.txt SCAN_BREAK=$(SCAN_BREAK) tests/run_scan.sh
+
+# Four-state reset simulation in Icarus. XPROP_NETLIST names another netlist,
+# and XPROP_RESET_CYCLES=0 leaves the resets high to see the check fail.
+XPROP_NETLIST ?= $(BUILD)/1_synth.v
+XPROP_RESET_CYCLES ?= 4
+check-xprop:
+	XPROP_NETLIST=$(XPROP_NETLIST) XPROP_RESET_CYCLES=$(XPROP_RESET_CYCLES) tests/run_xprop.sh

@@ -38,7 +38,10 @@ scan_out       out   10    scan chain outputs
 ============== ===== ===== ========================================================
 
 In functional use ``test_mode`` and ``scan_en`` are tied low and ``scan_in``
-is don't care.
+is don't care. ``scan_out`` is defined only in test mode. In functional mode
+each bit shows the last flop of its chain, and some chains end on flops
+without a reset, so ``scan_out`` is not defined after reset and must not be
+read then.
 
 APB timing
 ----------

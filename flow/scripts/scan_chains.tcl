@@ -138,8 +138,15 @@ foreach chain $chains clock $clocks {
     attach [$flop findITerm SCE] $scan_enable
     set previous [net_of $flop Q]
   }
+  # The port's old net keeps the tie that held it low and the tie's other
+  # loads, so it is renamed; the written netlist would otherwise drive the
+  # port from the tie as well.
   set output [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$output getNet]
   $output disconnect
+  if {$tie_net ne "NULL"} {
+    $tie_net rename "scan_out_tie_$index"
+  }
   $output connect $previous
   set line [format "chain %d %-5s %5d flops  %s ... %s" $index $clock [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
