@@ -56,7 +56,8 @@ proc split_tie {tie} {
     } else {
       set name "[$tie getName]_$count"
       set cell [odb::dbInst_create $block [$tie getMaster] $name]
-      set net [odb::dbNet_create $block $name]
+      # A net may not share its name with an instance in the written netlist.
+      set net [odb::dbNet_create $block "${name}_net"]
       [$cell findITerm [[$output getMTerm] getName]] connect $net
     }
     set x 0
