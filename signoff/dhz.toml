@@ -1,10 +1,17 @@
 include = "signoff/dhz.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/dhz"
+
 [files]
-synth = "build/dhz/1_synth.v"
-odb = "build/dhz/route/final.odb"
-gds = "build/dhz/route/final.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
+
+# The kit's extra rules run at a release; the main deck runs on every run.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
