@@ -9,8 +9,12 @@ at the slow corner in ns. Area is the standard-cell area in um2, macros apart
 Run           Stage reached          Commit     WNS    TNS    Hold     Overflow  DRC   Area    Cells
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 synth-hier-1  hierarchical synthesis see record n/a    n/a    n/a      n/a       n/a   593,245 37,458
-place-1       detailed placement     see record -0.13  -0.25  -0.66    n/a       n/a   737,662 48,842
+place-1       detailed placement     16384b5    -0.13  -0.25  -0.66    n/a       n/a   737,662 48,842
+route-1       first whole sign-off   16384b5    -1.54  n/a    -0.03    0         0     see rec see rec
+rel-1         GDS, whole2 sign-off   f690936    -1.63  -87.0  -0.008   0         0     797,899 50,736
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
-Hold in ``place-1`` is before the clock tree, with ideal clocks. Overflow and
-DRC need a routed design, which no run has reached yet.
+Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
+``make final BUILD=build/rel1`` from a clean build folder; its slack is the
+sign-off run's on the extracted layout (the flow's own final report gives
+-0.874 ns). DRC counts the main deck's markers.

@@ -10,18 +10,19 @@ clock.
 
 ![Placed layout, run place-1](runs/placed.png)
 
-The design is **not signed off**. It is placed at full size; the clock tree,
-routing and the whole sign-off run are the next work.
+The design is **not signed off**. It is routed at full size (run rel-1) and a
+whole sign-off run on it (whole2) fails on setup timing, slew and SRAM output
+load, and could not read the final netlist; `signoff/pending` lists each miss.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk setup, slow corner, 5% OCV | 8.333 ns, 0.25 ns uncertainty | WNS -0.13 ns, TNS -0.25 ns at placement, ideal clocks | place-1, 16384b5 | open |
-| hold, slow and fast | 50 ps uncertainty | -0.66 ns before the clock tree | place-1, 16384b5 | open |
+| clk setup, slow corner, 5% OCV | 8.333 ns, 0.25 ns uncertainty | WNS -1.63 ns on 144 endpoints, routed and extracted | whole2 on rel-1, f690936 | open |
+| hold, slow and fast | 50 ps uncertainty | -8 ps on one SRAM pin, 170 hold buffers | whole2 on rel-1, f690936 | open |
 | pclk | 20 ns, 0.6 ns uncertainty | met at placement | place-1, 16384b5 | open until routed |
 | port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | constrained, early sign-off passes | place-1, 16384b5 | open until routed |
-| clock insertion on clk | at most 2.7 ns | no tree yet | | open |
+| clock insertion on clk | at most 2.7 ns | 2.444 ns to the worst sink | check-insertion on rel-1, f690936 | met |
 | latency, port to port | at most 20 cycles | 18 | bench workload | met |
 | throughput | 1000 pixels per 1000 cycles | 1000 | bench workload | met |
 | grid lag | 1 frame | 1 | bench workload, full-size test | met |
@@ -29,8 +30,8 @@ routing and the whole sign-off run are the next work.
 | starting utilization | 53% | 53.07% | place-1, 16384b5 | met |
 | scan | ten chains, per domain | 9 on clk (525, 526), 1 on pclk (506) | place-1, 16384b5 | stitched, not simulated |
 | size | about 31,000 cells | 42,879 synthesized, 48,842 placed | place-1, 16384b5 | over; planned size corrected |
-| static IR drop | 3% per rail | not run | | open |
-| DRC, LVS | clean | not run | | open |
+| static IR drop | 3% per rail | not run, the final netlist was unreadable | whole2 | open |
+| DRC, LVS, antennas | clean | clean (main DRC deck) | whole2 on rel-1, f690936 | met |
 
 ## What is here
 
@@ -74,9 +75,14 @@ full size, the bench with its three figures, coverage and mutants, the
 full-size test, the constraints for both modes and the flow through placement
 on the designed floorplan.
 
-Open: the clock tree, routing, fill and GDS, the whole sign-off run, the scan
-shift simulation, the four-state reset simulation and the insertion script on
-a built tree. `signoff/pending` lists each open item with its figure.
+Also done: the clock tree, routing, fill and GDS as scripted stages, a whole
+sign-off run, the scan shift simulation through all ten chains, the
+four-state reset simulation and the clock-insertion script.
+
+Open: setup closure at the slow corner, slew and SRAM output load, the
+netlist checks (gatesim on the final netlist, equivalence, structure,
+crossings, power, IR drop) on a rerun with the renamed nets, and RTL freeze.
+`signoff/pending` lists each open item with its figure.
 
 The block is flat, so the flat-timing script that a hierarchy needs does not
 apply.
