@@ -11,7 +11,7 @@ Run           Stage reached          Commit     WNS    TNS    Hold     Overflow 
 synth-hier-1  hierarchical synthesis see record n/a    n/a    n/a      n/a       n/a   593,245 37,458
 place-1       detailed placement     16384b5    -0.13  -0.25  -0.66    n/a       n/a   737,662 48,842
 route-1       first whole sign-off   16384b5    -1.54  n/a    -0.03    0         0     see rec see rec
-rel-1         GDS, whole2 sign-off   f690936    -1.63  -87.0  -0.008   0         0     797,899 50,736
+rel-1         GDS, whole2 sign-off   f690936    -1.63  -87.0  -0.008   0         0     797,899 50,617
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
