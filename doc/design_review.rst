@@ -258,3 +258,81 @@ cycles, and no select wire crosses the die.
      - Taken, with the hit bits registered beside the capture registers so
        that no gate is added in front of capture.
      - this table
+
+First full pass findings
+------------------------
+
+A reading of the first full pass (layout ``rel-1`` and its whole sign-off run
+``whole2``) listed eight findings. The first is the store read path above
+(R11 to R28). The others are below, each with the run, test or record that
+answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Item
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - R29
+     - 19 ``A_DOUT`` pins drive more than 64 fF (worst 106.6 fF on GS4), so
+       their capture flops are not beside the pins.
+     - major
+     - Capture registers are placed by connectivity beside each macro's
+       ``A_DOUT`` pins. The flow platform's SRAM Liberty writes the limit as
+       "6.4e-14", the PDK's SRAM library writes 0.064 (pF); the flow reads a
+       rewritten copy with 0.064 and sign-off reads its own copies of the
+       PDK's files, so no ``[[timing.macro_pin]]`` entry and no SDC limit
+       are needed (SDC, SRAM data outputs).
+     - run records ``route-3`` (0 pins over) and ``rel-3``
+   * - R30
+     - 119 pins break the slew limit at the slow corner, worst 4.66 ns.
+     - major
+     - No stage after the last repair touched the worst nets. Their wire
+       capacitance grew from global route to extraction, because the
+       platform estimates Metal5 at 0.086 fF/um and extraction gives about
+       0.17. Global route now estimates with 0.17 fF/um and repairs slew and
+       capacitance with a 25% margin.
+     - run records ``whole3`` and ``route-3`` (0 pins over)
+   * - R31
+     - 16 clock nets have no full parasitics, two register clock pins see
+       170 ps of slew at the typical corner, and the buffer distance of
+       400 um has no written reason.
+     - major
+     - Each hand-built clock buffer drives a net named after it with
+       ``_net``, and the final stage stops on a net that shares an
+       instance's name. The distance of 400 um is derived in the plan (Clock
+       tree) against 200 um. Register clock pins see at most 93 ps.
+     - run records ``route-3`` and ``rel-3``; sign-off ``parasitics`` and
+       ``clocks``
+   * - R32
+     - The core grid joins the Metal1 rails straight to TopMetal1, and no IR
+       figure exists.
+     - major
+     - Metal5 straps over the logic band, sized in the plan (Power grid) from
+       the block's current. Static drop 0.084% (1.01 mV) with sources at the
+       TopMetal1 supply pins.
+     - run records ``grid-1`` and ``rel-3``; sign-off ``ir``
+   * - R33
+     - Seven control mutants survive with explanations but no tests.
+     - major
+     - A second bench top watches the internal rules that the seven break,
+       and fails on each of them. The sign-off draw cannot use it (the bench
+       may not reach inside the design), so the control draw stays at 14 of
+       20, at its bar. The survivors are listed in the README.
+     - run record ``mutants-2``
+   * - R34
+     - The landing check only checks that tools exist.
+     - minor
+     - It installs Icarus Verilog from the Debian archive and NumPy by pip
+       where they are missing, and passes with an empty ``HOME``.
+     - run record ``rel-3`` (landing check, 8 minutes 35 seconds)
+   * - R35
+     - The size row reads the locked cell count as a plan.
+     - minor
+     - The row states the specification's planned size (about 31,000 placed
+       cells), the synthesized and placed counts, and the reason
+       (``WINDOW_DEPTH`` at 16, the end of its range).
+     - ``signoff/pending``, README
