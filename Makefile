@@ -28,7 +28,7 @@ define openroad_stage
 endef
 
 .PHONY: libs synth floorplan macros pins scan pdn global_place scan_chains place clock_tree cts global_route route eco final \
-  check-insertion check-floorplan check-early clean-flow
+  check-insertion check-floorplan check-antenna-strict check-early clean-flow
 
 # SRAM VIEWS
 libs:
@@ -120,6 +120,12 @@ check-insertion:
 # targets. CHECK_DB names another database.
 check-floorplan:
 	$(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# The kit's antenna deck with each layer judged only by the diffusion joined up
+# to it (flow/scripts/antenna_strict.py), on the merged final GDS.
+ANTENNA_GDS ?= $(BUILD)/6_final.gds
+check-antenna-strict:
+	python3 flow/scripts/antenna_strict.py $(ANTENNA_GDS) dhz $(BUILD)/antenna
 
 check-early:
 	signoff run signoff/dhz.toml --early $(BUILD)/3_3_detail_place.odb

@@ -123,8 +123,113 @@ foreach entry $skewed {
 # extraction, with a margin of 0.2 ns.
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# ANTENNA MARGIN AT THE SRAM PINS
+# The SRAM abstracts understate the metal and gate of each input, so the
+# kit's rule read on the merged layout can exceed what check_antennas reads
+# from the LEF. On rel-4 the kit's antenna deck, with a driver counted only
+# once a layer joins it, read a cumulative ratio of 247 at ST's A_ADDR[6]
+# where check_antennas read 192, against a limit of 200 (record antenna-1).
+# Each SRAM input whose cumulative ratio exceeds 70% of the limit before its
+# driver joins gets a diode beside the pin. A pin that already has a diode
+# reads the limit of a protected gate and is left alone.
+set antenna_limit 200.0
+set antenna_share 0.7
+set antenna_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+set antenna_index 0
+foreach inst [$block getInsts] {
+  if {[string match ant_sram_* [$inst getName]]} {incr antenna_index}
+}
+set antenna_report $::env(BUILD)/reports/$::env(ECO_OUTPUT)_sram_antennas.txt
+file mkdir [file dirname $antenna_report]
+set antenna_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    set drivers {}
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        lappend drivers [[[$it getInst] getMaster] getName]
+      }
+    }
+    if {[llength $drivers] != 1 || [string match sg13g2_tie* [lindex $drivers 0]]} continue
+    dict lappend antenna_pins [$net getName] $iterm
+  }
+}
+set log [open $antenna_report w]
+set unrouted 0
+foreach name [dict keys $antenna_pins] {
+  set net [$block findNet $name]
+  # A net that this session's repair made has no wires yet. The next round,
+  # or the final strict antenna check, judges it.
+  if {[$net getWire] eq "NULL"} {
+    puts $log [format "%-40s not routed yet" $name]
+    incr unrouted
+    continue
+  }
+  set text_file $::env(BUILD)/reports/antenna_net.txt
+  file delete $text_file
+  tee -quiet -file $text_file "check_antennas -net {$name} -verbose"
+  set file [open $text_file]
+  set lines [split [read $file] "\n"]
+  close $file
+  if {![llength [lsearch -all -regexp $lines {Pin:}]]} {
+    error "check_antennas gave no pin for $name"
+  }
+  set pin ""
+  set worst {}
+  for {set k 0} {$k < [llength $lines]} {incr k} {
+    set line [lindex $lines $k]
+    if {[regexp {Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]
+        && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} [lindex $lines [expr {$k + 1}]] -> required]
+        && $required == $antenna_limit} {
+      if {![dict exists $worst $pin] || $ratio > [dict get $worst $pin]} {
+        dict set worst $pin $ratio
+      }
+    }
+  }
+  foreach iterm [dict get $antenna_pins $name] {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $worst $key]} continue
+    set ratio [dict get $worst $key]
+    puts $log [format "%-40s %-36s %8.2f" $name $key $ratio]
+    if {$ratio <= $antenna_share * $antenna_limit} continue
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set height [$antenna_master getHeight]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - 2 * $height}]
+    } else {
+      set y [expr {[$box yMax] + $height}]
+    }
+    set diode [odb::dbInst_create $block $antenna_master ant_sram_$antenna_index]
+    incr antenna_index
+    $diode setLocation [expr {$x - [$antenna_master getWidth] / 2}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    puts [format "diode %s on %s at %s, cumulative ratio %.2f" [$diode getName] $name $key $ratio]
+  }
+}
+close $log
+puts "SRAM input nets judged for antenna margin: [expr {[dict size $antenna_pins] - $unrouted}], not yet routed: $unrouted"
 detailed_placement
 check_placement
+foreach diode [$block getInsts] {
+  if {![string match ant_sram_* [$diode getName]]} continue
+  set net [[$diode findITerm A] getNet]
+  set distance {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found px py
+      lassign [[$diode findITerm A] getAvgXY] found dx dy
+      lappend distance [expr {hypot($px - $dx, $py - $dy) / $dbu}]
+    }
+  }
+  puts [format "diode %s on %s, %.1f um from the SRAM pin" [$diode getName] [$net getName] [tcl::mathfunc::min {*}$distance]]
+}
 
 # CHANGED NETS
 # Every net of a resized, moved or reconnected cell loses its wires and is
