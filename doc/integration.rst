@@ -22,7 +22,7 @@ assumption about their phase. ``clk`` is also the pixel clock of the tone
 mapper and the formatter. Inside the block the insertion delay on ``clk`` is at
 most 2.7 ns to every flop and macro clock pin, the same as in those two
 neighbours, so the chip balances the three blocks at their clock pins. In the
-final layout (run rel-3) it is 1.20 to 2.505 ns at the slow corner, with a
+final layout (run rel-5) it is 1.20 to 2.505 ns at the slow corner, with a
 mean of 2.179 ns at the registers; the earliest sinks are the SRAM clock pins,
 which take an early branch for hold. The Liberty arcs include this insertion
 delay.
@@ -138,7 +138,7 @@ bound of 0.38 W, nearly the block's whole allowance. The chip's TopMetal2
 straps must therefore cross the block at most 500 um apart. The power of the
 sustained workload is 49.91 mW at the typical corner, 22.6 mW of it in the
 clock network, and the block's own static drop is then at most 0.084%
-(1.01 mV) on either rail (sign-off run rel-3). The plan derives the grid, section Power grid.
+(1.01 mV) on either rail (sign-off run rel-5). The plan derives the grid, section Power grid.
 
 Stream behaviour
 ----------------
@@ -210,7 +210,7 @@ Chains                             Clock    Ports
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz
 at most. ``test_mode`` holds both reset synchronizers released and both clock
-gates open. In the final layout (run rel-3) chains 0 to 8 hold 525 or 526
+gates open. In the final layout (run rel-5) chains 0 to 8 hold 525 or 526
 flops each and chain 9 holds 506, 5,232 scan flops in all. The hand-off file
 ``dhz_scan_chains.csv`` gives every chain's flops in shift order, generated
 from the final database, and ``make check-scan`` shifts a pattern through
@@ -490,7 +490,7 @@ models therefore hold nominal delays of the block at each corner:
 ``rst_n`` and ``presetn`` have a setup arc from their one-period bound and no
 hold arc.
 
-Clock insertion in the models (run rel-3):
+Clock insertion in the models (run rel-5):
 
 ======== ================== ==================
 Clock    Slow, min to max   Fast, min to max
@@ -502,7 +502,7 @@ Clock    Slow, min to max   Fast, min to max
 The models carry no on-chip variation of the block's own clock tree and
 paths. Under the port budgets of these notes, a model gives more slack than
 sign-off does. The figures below are the model's slack less the worst
-sign-off slack of each port (run rel-3). A positive
+sign-off slack of each port (run rel-5). A positive
 figure means the model is optimistic.
 
 ================= ================== ================== ================== ==================
@@ -513,6 +513,7 @@ pixel outputs     +58 to +66 ps      -6 to +1 ps        +22 to +25 ps      0 to 
 APB inputs        +110 to +342 ps    +90 to +135 ps     +48 to +130 ps     +37 to +53 ps
 APB outputs       +83 to +95 ps      -27 to -17 ps      +28 to +32 ps      -6 to -2 ps
 scan inputs       +66 to +275 ps     +90 to +272 ps     +29 to +115 ps     +36 to +115 ps
+scan outputs      +83 to +119 ps     -4 to +46 ps       +30 to +43 ps      +2 to +18 ps
 ================= ================== ================== ================== ==================
 
 The chip must hold this margin at the block's ports when it times them with
@@ -568,7 +569,7 @@ The last two checks tie the models to sign-off through one STA in which only
 the driving cells and the derates differ. The check also writes the model's
 slack against sign-off for each port, which gives the table above.
 
-Results on run rel-3:
+Results on run rel-5:
 
 ========================= ================================= =================================
 Check                     Slow                              Fast
@@ -591,14 +592,14 @@ The shift SDC files are written but not timed by the check.
 Not checked
 -----------
 
-The release sign-off (run rel-3) passed every check. These parts lie outside
+The release sign-off (run rel-5) passed every check. These parts lie outside
 what its checks and the project's own scripts cover:
 
 - The SRAM macros are the kit's black boxes in DRC and LVS, and only their
   pins and the metal around them are checked.
 - The kit's density rules were not run. The extra DRC rules are left out of
   the sign-off configuration, as at a release of this size, and were run once
-  on the same layout with no marker (run drc-extra-1).
+  on the same layout with no marker (run drc-extra-2).
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0,
   do not compare ``scan_out``, and rest 11 of 17,988 compare points (product
   bits of ``u_recover``) on 20,000 random cycles rather than a proof.
@@ -608,3 +609,10 @@ what its checks and the project's own scripts cover:
 - Crossings are checked for structure. Gray coding, pulse widths and data
   stability across them are left to the testbench.
 - The timing models carry no on-chip variation (section Timing models).
+- Antennas: sign-off's check and the kit's antenna deck pass. The project's
+  stricter reading of the kit's deck, with each metal layer judged only by
+  the diffusion that joins the gate up to that layer (``make
+  check-antenna-strict``), fails on one gate, ``place13150/A``, at a
+  cumulative ratio of 200.03 against 200 (record antenna-1). The ECO stage
+  puts diodes at the SRAM inputs that this reading flagged, and judges no
+  other net.

@@ -264,9 +264,8 @@ flow settings hold these as fixed numbers (``DIE_AREA``, ``CORE_AREA``), so no
 later synthesis or repair setting can move them. From freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test.
 
-Release 1.0 is commit 6699ed4. Its flow and sign-off results are those of
-``make signoff`` on commit 1841748 (run rel-3, SIGNOFF PASS), which differs
-from it only in the scan chain order script of the hand-off.
+Release 1.0 is commit e2f0875, and ``make signoff`` from a clean checkout of
+it (run rel-6) gives SIGNOFF PASS with every part of it passing.
 
 The macros stand in two rows at the north edge and two at the south edge, flush
 with the west and east core edges. Each south inner macro sits one 90 um
@@ -550,7 +549,7 @@ in the band. One of GS4's capture registers saw 237 ps of clock slew at the
 typical corner after routing (sign-off run rc3 on route-3), on an upper-level
 tree net. The ECO stage moves every register whose clock pin exceeds 150 ps at
 the slow corner to the nearest leaf buffer of the same net (section Closure),
-which brought the worst register clock pin to 93 ps (run rel-3). Roots of
+which brought the worst register clock pin to 93 ps (run rel-5). Roots of
 their own for the south channels would cure the cause.
 
 Parasitic estimates
@@ -660,8 +659,8 @@ hold WNS        -0.66 ns  SRAM ``A_DIN`` pins, before the clock tree
 Closure
 ~~~~~~~
 
-As built (run rel-3), every path meets its budget after routing and
-extraction: setup +0.162 ns at the slow corner and hold +0.059 ns at the fast
+As built (run rel-5), every path meets its budget after routing and
+extraction: setup +0.162 ns at the slow corner and hold +0.050 ns at the fast
 corner, with the early macro clock carrying the SRAM hold. The last misses
 were mended on the routed database by the ECO stage, in two rounds, each on
 a fresh extraction scaled per corner as sign-off scales it:
@@ -673,6 +672,10 @@ a fresh extraction scaled per corner as sign-off scales it:
   of its clock pin (useful skew, about 0.09 ns a buffer at the slow corner),
 * setup is sized without pin swaps, buffer removal or cloning, whose changed
   nets no longer fit the extracted parasitics, and hold gets delay cells.
+* an SRAM input whose cumulative antenna ratio exceeds 70% of the limit
+  before its driver joins gets a diode beside the pin, since the macro
+  abstracts understate the metal and gate inside the macro (nine diodes,
+  record antenna-1).
 
 The refinement multiplier (``u_refine.v`` to ``u_refine.mul_p``, 7.7 ns of
 gates in one cycle) is the only path that needed skew: six buffers on four

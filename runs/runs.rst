@@ -22,6 +22,11 @@ eco-3         ECO round 2 (stopped)  see record -0.032 -0.032 0.034    n/a      
 eco-4         whole sign-off         e81e1fc    0.162  0      0.059    0         0     801,979 50,781
 drc-extra-1   extra DRC rules        e81e1fc    n/a    n/a    n/a      n/a       0     n/a     n/a
 rel-3         make signoff, PASS     1841748    0.162  0      0.059    0         0     801,979 50,781
+rel-4         make signoff, PASS     46e6453    0.162  0      0.059    0         0     801,979 50,781
+antenna-1     strict antenna check   46e6453    n/a    n/a    n/a      n/a       n/a   n/a     n/a
+antenna-2     ECO diodes, sign-off   9245960    0.162  0      0.050    0         0     802,012 50,789
+drc-extra-2   extra DRC rules        9245960    n/a    n/a    n/a      n/a       0     n/a     n/a
+rel-5         make signoff, PASS     9245960    0.162  0      0.050    0         0     802,012 50,789
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -42,3 +47,9 @@ layout (records ``route-3.rst`` and ``rc3.rst``).
 slack is the sign-off run's. ``eco-3`` and ``eco-4`` repeat the ECO stage on
 rel-2's detailed route (records ``rel-2.rst``, ``eco-3.rst``, ``eco-4.rst``,
 ``drc-extra-1.rst`` and ``rel-3.rst``).
+
+``rel-4`` and ``rel-5`` are ``make signoff`` from a clean checkout with
+every part passing. ``antenna-1`` is the strict antenna check on rel-4's GDS
+(26 markers), ``antenna-2`` the new ECO stage on a copy of rel-4's detailed
+route with its whole sign-off run, and rel-5 rebuilt that layout exactly
+(records ``rel-4.rst``, ``antenna-1.rst`` and ``rel-5.rst``).

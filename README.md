@@ -8,47 +8,60 @@ one flat block, `dhz`, on IHP SG13G2 with eight SRAM macros, between the tone
 mapper (west) and the output formatter (east), with an APB port on its own
 clock.
 
-![Routed layout, run rel-3](runs/routed.png)
+![Routed layout, run rel-5](runs/routed.png)
 
-Release 1.0 is commit 6699ed4. `make signoff` from a clean checkout of
-commit 1841748 (run rel-3) gives SIGNOFF PASS, and scan, reset, insertion and
-floorplan checks pass. Its hand-off step stopped in the scan chain order
-script, which 6699ed4 mends without changing any stage of the flow; the
-hand-off views and their checks were then built on the same build folder
-(record `rel-3`). `signoff run signoff/dhz.toml --release` on the same
-layout also gives SIGNOFF PASS (30 passed). The figures below come from rel-3. Later commits hold only
-this README, the documents and the run records.
+Release 1.0 is commit e2f0875. `make signoff` from a clean checkout of it
+(run rel-6) gives SIGNOFF PASS, and every part of it passes: scan shift on
+the final netlist, the four-state reset run, clock insertion, floorplan and
+pins, and the hand-off views with their checks. `signoff run
+signoff/dhz.toml --release` on that commit and layout also gives SIGNOFF
+PASS (30 passed). The release commit differs from 9245960, whose clean
+`make signoff` is run rel-5, only in the sign-off record that rel-5 wrote,
+and rel-6 rebuilt the same layout. The figures below come from rel-5 and
+rel-6. Later commits hold
+only this README, the documents and the run records.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk setup, slow corner, 5% OCV | 8.333 ns, 0.25 ns uncertainty | WNS +0.162 ns, 10,996 endpoints | rel-3, 1841748 | met |
-| hold, every corner and mode | 0.05 ns uncertainty | WNS +0.059 ns (fast, func) | rel-3, 1841748 | met |
-| pclk, shift mode | 20 ns, 40 ns | met | rel-3, 1841748 | met |
-| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.106 ns (clk), 0.135 ns (pclk) | rel-3, 1841748 | met |
-| clock insertion on clk | at most 2.7 ns | 2.505 ns to the worst sink, slow corner | check-insertion in rel-3 | met |
-| register clock-pin slew, typical | at most 150 ps | 93 ps | rel-3, 1841748 | met |
-| slew, capacitance, fanout 8 | Liberty limits | no violation | rel-3, 1841748 | met |
-| static IR drop | 3% per rail | 0.084% (1.01 mV) | rel-3, 1841748 | met |
-| power, sustained workload | reported | 49.91 mW at the typical corner | rel-3, 1841748 | reported |
-| DRC (main deck), LVS, antennas | clean | clean | rel-3, 1841748 | met |
-| DRC, the kit's extra rules | clean | see `runs/drc-extra-1.rst` | drc-extra-1 on eco-4 | see record |
-| latency, port to port | at most 20 cycles | 18 on the RTL and on the final netlist | rel-3 (bench, gatesim) | met |
-| throughput | 1000 pixels per 1000 cycles | 1000 on the RTL and on the final netlist | rel-3 (bench, gatesim) | met |
-| grid lag | 1 frame | 1 on the RTL and on the final netlist | rel-3 (bench, gatesim) | met |
-| coverage, mutants | sign-off bars | lines 99.19%, branches 99.05%, mutants 96.7%, control 70.0% | rel-3, 1841748 | met |
-| outline | 3,060,000 to 3,125,000 um2, 1.249 to 1.251 | 1965.60 x 1572.48 um, 3,090,867 um2, 1.2500 | rel-3, 1841748 | met |
-| scan | ten chains, by clock domain | 9 on clk (525, 526), 1 on pclk (506), shifted on the final netlist | rel-3 (check-scan) | met |
-| size | about 31,000 cells | 42,250 synthesized logic cells, 50,781 placed | rel-3, 1841748 | over, listed in `signoff/pending` |
+| clk setup, slow corner, 5% OCV | 8.333 ns, 0.25 ns uncertainty | WNS +0.162 ns, 10,996 endpoints | rel-5, rel-6 | met |
+| hold, every corner and mode | 0.05 ns uncertainty | WNS +0.050 ns (fast, func) | rel-5, rel-6 | met |
+| pclk, shift mode | 20 ns, 40 ns | met | rel-5, rel-6 | met |
+| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.106 ns (clk), 0.135 ns (pclk) | rel-5, rel-6 | met |
+| clock insertion on clk | at most 2.7 ns | 2.505 ns to the worst sink, slow corner | check-insertion in rel-5 | met |
+| register clock-pin slew, typical | at most 150 ps | 93 ps | rel-5, rel-6 | met |
+| slew, capacitance, fanout 8 | Liberty limits | no violation | rel-5, rel-6 | met |
+| static IR drop | 3% per rail | 0.084% (1.01 mV) | rel-5, rel-6 | met |
+| power, sustained workload | reported | 49.91 mW at the typical corner | rel-5, rel-6 | reported |
+| DRC (main deck), LVS, antennas | clean | clean | rel-5, rel-6 | met |
+| DRC, the kit's extra rules | clean | clean | drc-extra-2 on the rel-5 layout | met |
+| antennas, each layer judged by the diffusion joined up to it (own check) | no marker | one gate at 200.03 against 200 | antenna-2 | missed, listed below |
+| latency, port to port | at most 20 cycles | 18 on the RTL and on the final netlist | rel-5 (bench, gatesim) | met |
+| throughput | 1000 pixels per 1000 cycles | 1000 on the RTL and on the final netlist | rel-5 (bench, gatesim) | met |
+| grid lag | 1 frame | 1 on the RTL and on the final netlist | rel-5 (bench, gatesim) | met |
+| coverage, mutants | sign-off bars | lines 99.19%, branches 99.05%, mutants 96.7%, control 70.0% | rel-5, rel-6 | met, control at its bar |
+| outline | 3,060,000 to 3,125,000 um2, 1.249 to 1.251 | 1965.60 x 1572.48 um, 3,090,867 um2, 1.2500 | rel-5, rel-6 | met |
+| scan | ten chains, by clock domain | 9 on clk (525, 526), 1 on pclk (506), shifted on the final netlist | rel-5 (check-scan) | met |
+| size | about 31,000 cells | 42,250 synthesized logic cells, 50,789 placed | rel-5, rel-6 | over, listed in `signoff/pending` |
 
-The size row is the one listed item. WINDOW_DEPTH is at 16, the end of its
-range, so the frozen RTL is larger than the specification's estimate; the
-locked cell count is a ceiling and the size check passes.
+The size row is the one item listed in `signoff/pending`. WINDOW_DEPTH is at
+16, the end of its range, so the frozen RTL is larger than the
+specification's estimate; the locked cell count is a ceiling and the size
+check passes.
 
 The kit's extra DRC rules are left out of the sign-off configuration
 (`extra_rules = false`), as at a release of over 10,000 cells, and were run
-once on their own (record `drc-extra-1`).
+on their own (record `rel-5`, run drc-extra-2).
+
+`make check-antenna-strict` runs the kit's antenna deck with each metal layer
+judged only by the diffusion that joins the gate up to that layer (record
+`antenna-1`). Sign-off's antenna check and the kit's deck as shipped pass the
+release layout. The strict check fails on one gate, `place13150/A` on
+`u_store.mem_din[40]`, at a cumulative ratio of 200.03 against 200
+(`check_antennas` reads 199.31). The ECO stage puts diodes only at SRAM pins,
+where the strict deck had found 247 and 204 before; it does not yet judge the
+other nets. The check is therefore not a part of `make signoff`.
 
 ## What is here
 
@@ -85,11 +98,12 @@ installs Icarus Verilog and NumPy where they are missing.
 | `make check-function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place`, `make final` | synthesis through placement, or through the ECO to GDS |
 | `make picture` | the layout picture (`PICTURE_DB`, `PICTURE`) |
+| `make check-antenna-strict` | the kit's antenna deck judged layer by layer on `build/dhz/6_final.gds` (about 8 minutes; fails on one gate of the release layout, see above) |
 
 Use `THREADS=8` for the flow: runs repeat exactly at a fixed thread count,
 and the recorded runs used eight. `build/` may be a link to a folder under
 `/var/cache`; a stage runs again only when the content of its inputs changes.
-On this machine `make signoff` takes about an hour (run rel-3).
+On this machine `make signoff` takes about an hour (55 minutes in run rel-5).
 
 ## Status
 
@@ -100,16 +114,29 @@ Closed: the specification, its reviews, the model, the RTL at full size, the
 bench with its three figures on the RTL and the final netlist, coverage and
 mutants, the full-size test, the constraints of both modes, the flow from
 synthesis through a scripted two-round ECO to GDS, the power grid, the
-whole sign-off (SIGNOFF PASS, rel-3), the hand-off views with their checks,
+whole sign-off (SIGNOFF PASS, rel-5), the hand-off views with their checks,
 the scan chain order, the memory test through the pixel path, and the
 integration notes with the final figures.
 
-Open: the size row above. The south channels' capture registers still take
-their clock from tree buffers in the band rather than roots of their own;
-the ECO stage moves a register whose clock pin exceeds 150 ps to a nearby
-leaf buffer (plan, Clock tree). The product registers of the refinement
-multiplier reach setup through useful skew added by the ECO stage (record
-`eco-4`).
+Open:
+
+- The size row above.
+- The strict antenna check misses on one standard-cell gate (200.03 against
+  200), as described above.
+- The control mutant draw passes at its bar, 14 of 20. Its six survivors (92,
+  94, 95, 96, 103 and 109) change no output of the block in any bench run:
+  an idle clock gate left open, a window base that moves while no pixel is
+  valid, row-buffer accesses outside the grid, and a prefetch flag without
+  reset. A second bench top with internal monitors fails on each of them
+  (record `mutants-2`), but sign-off's draw runs only the port-level bench,
+  so they stay survivors there. Survivor 18 of the other draw (an SRAM read
+  enable held high) is of the same kind.
+- The south channels' capture registers still take their clock from tree
+  buffers in the band rather than roots of their own; the ECO stage moves a
+  register whose clock pin exceeds 150 ps to a nearby leaf buffer (plan,
+  Clock tree).
+- The product registers of the refinement multiplier reach setup through
+  useful skew added by the ECO stage (record `eco-4`).
 
 The block is flat, so the flat-timing script that a hierarchy needs does not
 apply.
