@@ -49,8 +49,8 @@ The hand-off checks give the same figures as rel-4 (arcs within 1.11 ps and
 0.84 ps of the STA, port slacks within 0.00 ps of sign-off), and the table of
 model slack against sign-off in the integration notes is unchanged.
 
-``signoff run signoff/dhz.toml --release -D layout=build/dhz -j 6`` on the
-antenna-2 layout::
+``signoff run signoff/dhz.toml --release -j 4`` in a clean clone of commit
+e2f0875 (this run's sign-off record committed), on this run's layout::
 
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS dhz: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -27,6 +27,7 @@ antenna-1     strict antenna check   46e6453    n/a    n/a    n/a      n/a      
 antenna-2     ECO diodes, sign-off   9245960    0.162  0      0.050    0         0     802,012 50,789
 drc-extra-2   extra DRC rules        9245960    n/a    n/a    n/a      n/a       0     n/a     n/a
 rel-5         make signoff, PASS     9245960    0.162  0      0.050    0         0     802,012 50,789
+rel-6         make signoff, release  e2f0875    0.162  0      0.050    0         0     802,012 50,789
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -52,4 +53,5 @@ rel-2's detailed route (records ``rel-2.rst``, ``eco-3.rst``, ``eco-4.rst``,
 every part passing. ``antenna-1`` is the strict antenna check on rel-4's GDS
 (26 markers), ``antenna-2`` the new ECO stage on a copy of rel-4's detailed
 route with its whole sign-off run, and rel-5 rebuilt that layout exactly
-(records ``rel-4.rst``, ``antenna-1.rst`` and ``rel-5.rst``).
+(records ``rel-4.rst``, ``antenna-1.rst`` and ``rel-5.rst``). ``rel-6`` is
+the release run of e2f0875 and rebuilt rel-5's layout exactly (``rel-6.rst``).

@@ -88,7 +88,7 @@ installs Icarus Verilog and NumPy where they are missing.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing check, the test command of this repository (`.ci/run`), about 9 minutes (8.6 minutes on 6699ed4) |
+| `make ci` | the landing check, the test command of this repository (`.ci/run`), about 9 minutes (9.2 minutes on 4c630a5, with an empty HOME) |
 | `make` | every stage to GDS, then the hand-off views into `build/dhz/handoff` |
 | `make signoff` | `make` from a clean build, the sign-off command with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, hand-off views; fails if any part fails |
 | `make handoff`, `make check-handoff` | the hand-off views and their checks |
