@@ -206,7 +206,7 @@ check-xprop:
 # failed. SIGNOFF_PARTS runs fewer parts on an existing build.
 SIGNOFF_OUT ?= build/signoff/dhz
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_PARTS ?= signoff-run check-scan check-xprop check-insertion check-floorplan handoff check-handoff
+SIGNOFF_PARTS ?= signoff-run check-scan check-xprop check-insertion check-floorplan check-antenna-strict handoff check-handoff
 .PHONY: signoff signoff-parts signoff-run
 
 signoff: final
@@ -257,7 +257,7 @@ handoff:
 	$(STAGE) handoff_netlist $(LOGS)/handoff_netlist.log "$(HANDOFF)/dhz.v" "$(BUILD)/6_final.v" "" \
 	  cp $(BUILD)/6_final.v $(HANDOFF)/dhz.v
 	$(STAGE) handoff_abstract $(LOGS)/handoff_abstract.log "$(HANDOFF)/dhz.lef $(HANDOFF)/dhz_pins.csv" \
-	  "$(HANDOFF_FINAL) flow/scripts/handoff_abstract.tcl" "" $(OPENROAD) flow/scripts/handoff_abstract.tcl
+	  "$(HANDOFF_FINAL) flow/scripts/handoff_abstract.tcl" "SC_LEF ADDITIONAL_LEFS" $(OPENROAD) flow/scripts/handoff_abstract.tcl
 	$(STAGE) handoff_chains $(LOGS)/handoff_chains.log "$(HANDOFF)/dhz_scan_chains.csv" \
 	  "$(HANDOFF_FINAL) flow/scripts/handoff_chains.tcl" "" $(OPENROAD) flow/scripts/handoff_chains.tcl
 	$(STAGE) handoff_spef $(LOGS)/handoff_spef.log "$(HANDOFF)/dhz_slow.spef $(HANDOFF)/dhz_fast.spef" \
@@ -281,4 +281,4 @@ check-handoff:
 	  $(OPENROAD) flow/scripts/handoff_timing.tcl > $(HANDOFF)/check/timing_$(corner)_$(conditions).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/check/timing_$(corner)_$(conditions).log; exit 1; };))
 	python3 flow/scripts/handoff_check.py --handoff $(HANDOFF) --netlist $(HANDOFF)/dhz.v \
-	  --database $(HANDOFF_FINAL) --signoff $(HANDOFF_SIGNOFF)
+	  --database $(HANDOFF_FINAL) --signoff $(HANDOFF_SIGNOFF) --cell-lef $(SC_LEF) $(ADDITIONAL_LEFS)

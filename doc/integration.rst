@@ -22,8 +22,8 @@ assumption about their phase. ``clk`` is also the pixel clock of the tone
 mapper and the formatter. Inside the block the insertion delay on ``clk`` is at
 most 2.7 ns to every flop and macro clock pin, the same as in those two
 neighbours, so the chip balances the three blocks at their clock pins. In the
-final layout (run rel-5) it is 1.20 to 2.505 ns at the slow corner, with a
-mean of 2.179 ns at the registers; the earliest sinks are the SRAM clock pins,
+final layout (run antenna-4) it is 1.20 to 2.507 ns at the slow corner, with a
+mean of 2.181 ns at the registers; the earliest sinks are the SRAM clock pins,
 which take an early branch for hold. The Liberty arcs include this insertion
 delay.
 
@@ -114,6 +114,14 @@ APB, ``pclk``, ``presetn``        south   middle
 Signal pins are on Metal5 or below. The pin order file gives the order along
 each edge.
 
+Every input pin that drives a gate has an antenna diode (``sg13g2_antennanp``)
+beside it inside the block, so the chip's wire to the pin can be of any
+length. The LEF gives each signal pin the gate area and the diffusion area of
+the cells on its net, on the pin's layer (``ANTENNAGATEAREA``,
+``ANTENNADIFFAREA``), for the chip's own antenna check. Outputs carry the
+diffusion of their port buffer. The block's own wire from a pin to its port
+buffer is not given as partial metal area.
+
 Power
 -----
 
@@ -138,7 +146,7 @@ bound of 0.38 W, nearly the block's whole allowance. The chip's TopMetal2
 straps must therefore cross the block at most 500 um apart. The power of the
 sustained workload is 49.91 mW at the typical corner, 22.6 mW of it in the
 clock network, and the block's own static drop is then at most 0.084%
-(1.01 mV) on either rail (sign-off run rel-5). The plan derives the grid, section Power grid.
+(1.01 mV) on either rail (sign-off run antenna-4). The plan derives the grid, section Power grid.
 
 Stream behaviour
 ----------------
@@ -210,7 +218,7 @@ Chains                             Clock    Ports
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz
 at most. ``test_mode`` holds both reset synchronizers released and both clock
-gates open. In the final layout (run rel-5) chains 0 to 8 hold 525 or 526
+gates open. In the final layout (run antenna-4) chains 0 to 8 hold 525 or 526
 flops each and chain 9 holds 506, 5,232 scan flops in all. The hand-off file
 ``dhz_scan_chains.csv`` gives every chain's flops in shift order, generated
 from the final database, and ``make check-scan`` shifts a pattern through
@@ -429,7 +437,7 @@ committed. Each step runs again only when its inputs change, and
 File                            Content
 =============================== ==========================================================
 ``dhz.gds``                     the full layout, with the cells' and macros' own layouts
-``dhz.lef``                     outline, signal pins, supply pins and obstructions
+``dhz.lef``                     outline, signal pins with antenna figures, supply pins and obstructions
 ``dhz_slow.lib``,               timing model at the slow (1.08 V, 125 C) and fast
 ``dhz_fast.lib``                (1.32 V, -40 C) corners, func mode
 ``dhz.v``                       final Verilog netlist with scan and the eight macros
@@ -457,6 +465,11 @@ over the whole outline, so the chip may route over the block on TopMetal2
 only. The signal pins sit on the die edge, on Metal2 at the north and south
 edges and on Metal3 at the east and west edges. ``VDD`` and ``VSS`` are the
 26 TopMetal1 stripes of each net.
+
+The writer gives no antenna figures, so the hand-off step adds them to each
+signal pin: the sums of ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` over the
+cell pins on the pin's net, taken from the cells' LEF (94 inputs with a gate,
+171 pins with diffusion in run antenna-4).
 
 In ``dhz_pins.csv`` the pins of an edge are numbered from its south-west end,
 with x rising on the north and south edges and y rising on the east and west
@@ -490,30 +503,30 @@ models therefore hold nominal delays of the block at each corner:
 ``rst_n`` and ``presetn`` have a setup arc from their one-period bound and no
 hold arc.
 
-Clock insertion in the models (run rel-5):
+Clock insertion in the models (run antenna-4):
 
 ======== ================== ==================
 Clock    Slow, min to max   Fast, min to max
 ======== ================== ==================
 ``clk``  1.11 to 2.37 ns    0.49 to 1.05 ns
-``pclk`` 0.44 to 0.60 ns    0.20 to 0.27 ns
+``pclk`` 0.44 to 0.61 ns    0.20 to 0.28 ns
 ======== ================== ==================
 
 The models carry no on-chip variation of the block's own clock tree and
 paths. Under the port budgets of these notes, a model gives more slack than
 sign-off does. The figures below are the model's slack less the worst
-sign-off slack of each port (run rel-5). A positive
+sign-off slack of each port (run antenna-4). A positive
 figure means the model is optimistic.
 
 ================= ================== ================== ================== ==================
 Ports             Slow setup         Slow hold          Fast setup         Fast hold
 ================= ================== ================== ================== ==================
-pixel inputs      +246 to +266 ps    +225 to +260 ps    +104 to +113 ps    +98 to +111 ps
-pixel outputs     +58 to +66 ps      -6 to +1 ps        +22 to +25 ps      0 to +2 ps
-APB inputs        +110 to +342 ps    +90 to +135 ps     +48 to +130 ps     +37 to +53 ps
-APB outputs       +83 to +95 ps      -27 to -17 ps      +28 to +32 ps      -6 to -2 ps
-scan inputs       +66 to +275 ps     +90 to +272 ps     +29 to +115 ps     +36 to +115 ps
-scan outputs      +83 to +119 ps     -4 to +46 ps       +30 to +43 ps      +2 to +18 ps
+pixel inputs      +259 to +301 ps    +202 to +248 ps    +110 to +124 ps    +93 to +108 ps
+pixel outputs     +58 to +66 ps      -6 to 0 ps         +22 to +25 ps      0 to +2 ps
+APB inputs        +136 to +366 ps    +68 to +128 ps     +55 to +137 ps     +30 to +51 ps
+APB outputs       +81 to +93 ps      -25 to -15 ps      +27 to +31 ps      -5 to -1 ps
+scan inputs       +74 to +285 ps     +84 to +262 ps     +32 to +116 ps     +34 to +111 ps
+scan outputs      +83 to +116 ps     -2 to +43 ps       +30 to +42 ps      +3 to +17 ps
 ================= ================== ================== ================== ==================
 
 The chip must hold this margin at the block's ports when it times them with
@@ -553,6 +566,10 @@ LEF and pin table      the LEF's signal pins equal the netlist's ports and the
                        table's order follows the positions, the supply pins are
                        on TopMetal1 only, Metal1 to Metal5 and TopMetal1 are
                        obstructed and TopMetal2 is free
+LEF antenna figures    each signal pin's gate and diffusion areas equal the sums
+                       over the cell pins that the netlist joins to its port,
+                       within 0.0001 um2, and every input with a gate has a
+                       diode
 Liberty                every port is present with a capacitance, ``clk`` and
                        ``pclk`` are clocks with insertion arcs, the area is the
                        outline's
@@ -569,13 +586,13 @@ The last two checks tie the models to sign-off through one STA in which only
 the driving cells and the derates differ. The check also writes the model's
 slack against sign-off for each port, which gives the table above.
 
-Results on run rel-5:
+Results on run antenna-4:
 
 ========================= ================================= =================================
 Check                     Slow                              Fast
 ========================= ================================= =================================
-model against STA         332 arcs, worst 1.11 ps           332 arcs, worst 0.84 ps
-STA against sign-off      274 slacks on 154 ports, 0.00 ps  274 slacks on 154 ports, 0.00 ps 
+model against STA         332 arcs, worst 0.97 ps           332 arcs, worst 0.84 ps
+STA against sign-off      275 slacks on 155 ports, 0.00 ps  276 slacks on 156 ports, 0.01 ps
 ========================= ================================= =================================
 
 Each check was seen to fail on a bad input:
@@ -583,6 +600,8 @@ Each check was seen to fail on a bad input:
 - a GDS with one cell's layout cleared, and one with a shape on TopMetal2,
 - a LEF with one pin moved to another edge and one pin removed, and a pin
   table with the order of two rows swapped,
+- a LEF with one gate area raised by 0.01 um2 and one diffusion area lowered,
+  and the release 1.0 views, whose inputs have no diode (record antenna-3),
 - a fast model written with both corners loaded (2,369 ps off),
 - the nominal SPEF in place of the slow one (250 ps off),
 - a sign-off run on an earlier database (whole2).
@@ -592,7 +611,7 @@ The shift SDC files are written but not timed by the check.
 Not checked
 -----------
 
-The release sign-off (run rel-5) passed every check. These parts lie outside
+The sign-off run antenna-4 passed every check. These parts lie outside
 what its checks and the project's own scripts cover:
 
 - The SRAM macros are the kit's black boxes in DRC and LVS, and only their
@@ -609,10 +628,8 @@ what its checks and the project's own scripts cover:
 - Crossings are checked for structure. Gray coding, pulse widths and data
   stability across them are left to the testbench.
 - The timing models carry no on-chip variation (section Timing models).
-- Antennas: sign-off's check and the kit's antenna deck pass. The project's
-  stricter reading of the kit's deck, with each metal layer judged only by
-  the diffusion that joins the gate up to that layer (``make
-  check-antenna-strict``), fails on one gate, ``place13150/A``, at a
-  cumulative ratio of 200.03 against 200 (record antenna-1). The ECO stage
-  puts diodes at the SRAM inputs that this reading flagged, and judges no
-  other net.
+- Antennas: sign-off's check, the kit's antenna deck and the project's
+  stricter reading of it (each metal layer judged only by the diffusion that
+  joins the gate up to that layer, ``make check-antenna-strict``) pass. The
+  gates that the deck judges inside the SRAMs rely on the kit's SRAM layout
+  being the one that it reads.

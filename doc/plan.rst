@@ -265,7 +265,9 @@ later synthesis or repair setting can move them. From freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test.
 
 Release 1.0 is commit e2f0875, and ``make signoff`` from a clean checkout of
-it (run rel-6) gives SIGNOFF PASS with every part of it passing.
+it (run rel-6) gives SIGNOFF PASS with every part of it passing. The layout
+that follows it adds antenna diodes at the input ports and at gates near the
+antenna limit (run antenna-4).
 
 The macros stand in two rows at the north edge and two at the south edge, flush
 with the west and east core edges. Each south inner macro sits one 90 um
@@ -659,8 +661,8 @@ hold WNS        -0.66 ns  SRAM ``A_DIN`` pins, before the clock tree
 Closure
 ~~~~~~~
 
-As built (run rel-5), every path meets its budget after routing and
-extraction: setup +0.162 ns at the slow corner and hold +0.050 ns at the fast
+As built (run antenna-4), every path meets its budget after routing and
+extraction: setup +0.176 ns at the slow corner and hold +0.055 ns at the fast
 corner, with the early macro clock carrying the SRAM hold. The last misses
 were mended on the routed database by the ECO stage, in two rounds, each on
 a fresh extraction scaled per corner as sign-off scales it:
@@ -672,10 +674,15 @@ a fresh extraction scaled per corner as sign-off scales it:
   of its clock pin (useful skew, about 0.09 ns a buffer at the slow corner),
 * setup is sized without pin swaps, buffer removal or cloning, whose changed
   nets no longer fit the extracted parasitics, and hold gets delay cells.
-* an SRAM input whose cumulative antenna ratio exceeds 70% of the limit
-  before its driver joins gets a diode beside the pin, since the macro
-  abstracts understate the metal and gate inside the macro (nine diodes,
-  record antenna-1).
+* an input whose cumulative antenna ratio exceeds 70% of the limit at an
+  SRAM pin, or 90% at a standard-cell pin, before its driver joins gets a
+  diode beside the pin. The macro abstracts understate the metal and gate
+  inside the macro, and the kit's deck reads standard-cell gates up to 0.4%
+  above ``check_antennas`` (29 diodes, nine of them at SRAM pins, records
+  antenna-1 and antenna-3).
+* every input port that drives a gate gets a diode beside its pin (94
+  diodes), so that the chip's wire to the pin cannot charge the gates behind
+  it.
 
 The refinement multiplier (``u_refine.v`` to ``u_refine.mul_p``, 7.7 ns of
 gates in one cycle) is the only path that needed skew: six buffers on four

@@ -124,111 +124,158 @@ foreach entry $skewed {
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# ANTENNA MARGIN AT THE SRAM PINS
+# PORT DIODES
+# The chip's own wire to an input pin is judged at the chip against the gates
+# behind the pin, which an abstract without antenna figures hides. Each input
+# port that drives a gate gets a diode beside its pin, given in the LEF as the
+# pin's diffusion area, so that no length of chip wire can charge those gates.
+set core [$block getCoreArea]
+set port_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {incr gates}
+  }
+  if {$gates == 0} continue
+  set name ant_port_[string map {[ _ ] {}} [$bterm getName]]
+  if {[$block findInst $name] ne "NULL"} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  set diode [odb::dbInst_create $block $port_master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr port_diodes
+}
+puts "port diodes added: $port_diodes"
+
+# ANTENNA MARGIN
 # The SRAM abstracts understate the metal and gate of each input, so the
 # kit's rule read on the merged layout can exceed what check_antennas reads
 # from the LEF. On rel-4 the kit's antenna deck, with a driver counted only
 # once a layer joins it, read a cumulative ratio of 247 at ST's A_ADDR[6]
 # where check_antennas read 192, against a limit of 200 (record antenna-1).
-# Each SRAM input whose cumulative ratio exceeds 70% of the limit before its
-# driver joins gets a diode beside the pin. A pin that already has a diode
-# reads the limit of a protected gate and is left alone.
+# For standard-cell gates the two agree within 0.4%, which still left one
+# gate at 200.03 in the deck against 199.31 here (run antenna-2). Each input
+# whose cumulative ratio, before its driver joins, exceeds 70% of the limit
+# at an SRAM pin or 90% at a standard-cell pin gets a diode beside the pin.
+# A pin that already has a diode reads the limit of a protected gate and is
+# left alone.
 set antenna_limit 200.0
-set antenna_share 0.7
+set antenna_share(macro) 0.7
+set antenna_share(cell) 0.9
 set antenna_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 set antenna_index 0
 foreach inst [$block getInsts] {
-  if {[string match ant_sram_* [$inst getName]]} {incr antenna_index}
+  if {[string match ant_margin_* [$inst getName]]} {incr antenna_index}
 }
-set antenna_report $::env(BUILD)/reports/$::env(ECO_OUTPUT)_sram_antennas.txt
-file mkdir [file dirname $antenna_report]
+
+proc pin_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Inputs on routed signal nets with one driver that is not a tie cell
 set antenna_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
-    set drivers {}
-    foreach it [$net getITerms] {
-      if {[$it isOutputSignal]} {
-        lappend drivers [[[$it getInst] getMaster] getName]
-      }
-    }
-    if {[llength $drivers] != 1 || [string match sg13g2_tie* [lindex $drivers 0]]} continue
-    dict lappend antenna_pins [$net getName] $iterm
-  }
-}
-set log [open $antenna_report w]
 set unrouted 0
-foreach name [dict keys $antenna_pins] {
-  set net [$block findNet $name]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set drivers {}
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[[$iterm getInst] getMaster] getName]
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $drivers] != 1 || [string match sg13g2_tie* [lindex $drivers 0]] || ![llength $inputs]} continue
   # A net that this session's repair made has no wires yet. The next round,
   # or the final strict antenna check, judges it.
   if {[$net getWire] eq "NULL"} {
-    puts $log [format "%-40s not routed yet" $name]
     incr unrouted
     continue
   }
-  set text_file $::env(BUILD)/reports/antenna_net.txt
-  file delete $text_file
-  tee -quiet -file $text_file "check_antennas -net {$name} -verbose"
-  set file [open $text_file]
-  set lines [split [read $file] "\n"]
-  close $file
-  if {![llength [lsearch -all -regexp $lines {Pin:}]]} {
-    error "check_antennas gave no pin for $name"
+  foreach iterm $inputs {
+    dict set antenna_pins [pin_key $iterm] $iterm
   }
-  set pin ""
-  set worst {}
-  for {set k 0} {$k < [llength $lines]} {incr k} {
-    set line [lindex $lines $k]
-    if {[regexp {Pin:\s+(\S+)} $line -> pin]} continue
-    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]
-        && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} [lindex $lines [expr {$k + 1}]] -> required]
-        && $required == $antenna_limit} {
-      if {![dict exists $worst $pin] || $ratio > [dict get $worst $pin]} {
-        dict set worst $pin $ratio
-      }
+}
+
+# One verbose check of every net. A cumulative ratio judged against the
+# plain limit is one that no diffusion protects yet.
+set verbose_report $::env(BUILD)/reports/$::env(ECO_OUTPUT)_antenna_ratios.txt
+file mkdir [file dirname $verbose_report]
+file delete $verbose_report
+check_antennas -verbose -report_file $verbose_report
+set file [open $verbose_report]
+set pin ""
+set ratio ""
+set worst {}
+set pins_read 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    incr pins_read
+    continue
+  }
+  if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+  if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+    if {$required == $antenna_limit && $ratio ne ""
+        && (![dict exists $worst $pin] || $ratio > [dict get $worst $pin])} {
+      dict set worst $pin $ratio
     }
+    set ratio ""
   }
-  foreach iterm [dict get $antenna_pins $name] {
-    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {![dict exists $worst $key]} continue
-    set ratio [dict get $worst $key]
-    puts $log [format "%-40s %-36s %8.2f" $name $key $ratio]
-    if {$ratio <= $antenna_share * $antenna_limit} continue
-    set box [[$iterm getInst] getBBox]
-    lassign [$iterm getAvgXY] found x y
-    set height [$antenna_master getHeight]
+}
+close $file
+if {$pins_read == 0} {
+  error "check_antennas gave no pin in $verbose_report"
+}
+
+set antenna_report $::env(BUILD)/reports/$::env(ECO_OUTPUT)_antenna_margin.txt
+set log [open $antenna_report w]
+set new_diodes {}
+dict for {key ratio} $worst {
+  if {![dict exists $antenna_pins $key]} continue
+  set iterm [dict get $antenna_pins $key]
+  set inst [$iterm getInst]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+  if {$ratio <= $antenna_share($kind) * $antenna_limit} continue
+  set net [$iterm getNet]
+  puts $log [format "%-40s %-56s %-6s %8.2f" [$net getName] $key $kind $ratio]
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set height [$antenna_master getHeight]
+  if {$kind eq "macro"} {
     if {$y - [$box yMin] < [$box yMax] - $y} {
       set y [expr {[$box yMin] - 2 * $height}]
     } else {
       set y [expr {[$box yMax] + $height}]
     }
-    set diode [odb::dbInst_create $block $antenna_master ant_sram_$antenna_index]
-    incr antenna_index
-    $diode setLocation [expr {$x - [$antenna_master getWidth] / 2}] $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    puts [format "diode %s on %s at %s, cumulative ratio %.2f" [$diode getName] $name $key $ratio]
+  } else {
+    set y [$box yMin]
   }
+  set diode [odb::dbInst_create $block $antenna_master ant_margin_$antenna_index]
+  incr antenna_index
+  $diode setLocation [expr {$x - [$antenna_master getWidth] / 2}] $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend new_diodes $diode $iterm
+  puts [format "diode %s on %s at %s, cumulative ratio %.2f" [$diode getName] [$net getName] $key $ratio]
 }
 close $log
-puts "SRAM input nets judged for antenna margin: [expr {[dict size $antenna_pins] - $unrouted}], not yet routed: $unrouted"
+puts "pins judged for antenna margin: [dict size $antenna_pins] on routed nets, nets not yet routed: $unrouted, diodes added: [expr {[llength $new_diodes] / 2}]"
+
 detailed_placement
 check_placement
-foreach diode [$block getInsts] {
-  if {![string match ant_sram_* [$diode getName]]} continue
-  set net [[$diode findITerm A] getNet]
-  set distance {}
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lassign [$iterm getAvgXY] found px py
-      lassign [[$diode findITerm A] getAvgXY] found dx dy
-      lappend distance [expr {hypot($px - $dx, $py - $dy) / $dbu}]
-    }
-  }
-  puts [format "diode %s on %s, %.1f um from the SRAM pin" [$diode getName] [$net getName] [tcl::mathfunc::min {*}$distance]]
+foreach {diode iterm} $new_diodes {
+  lassign [$iterm getAvgXY] found px py
+  lassign [[$diode findITerm A] getAvgXY] found dx dy
+  puts [format "diode %s on %s, %.1f um from %s" [$diode getName] [[$iterm getNet] getName] \
+    [expr {hypot($px - $dx, $py - $dy) / $dbu}] [pin_key $iterm]]
 }
 
 # CHANGED NETS

@@ -11,6 +11,76 @@ set die [$block getDieArea]
 # TopMetal2 alone.
 write_abstract_lef -bloat_occupied_layers $handoff/dhz.lef
 
+# ANTENNA FIGURES
+# The abstract has none, so the chip's antenna check would see no gate behind
+# an input pin and no driver behind an output. Each signal pin gets the gate
+# and diffusion areas of the cell pins on its net (port buffers, hold cells,
+# the port diode), from the cells' LEF, on the pin's layer.
+proc area_of {areas key kind} {
+  if {[dict exists $areas $key $kind]} {
+    return [dict get $areas $key $kind]
+  }
+  return 0.0
+}
+
+set areas {}
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  set file [open $lef]
+  set master ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} continue
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*(ANTENNAGATEAREA|ANTENNADIFFAREA)\s+([0-9.eE+-]+)} $line -> kind value]} {
+      dict set areas $master/$pin $kind [expr {[area_of $areas $master/$pin $kind] + $value}]
+    }
+  }
+  close $file
+}
+
+set antenna {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+  set gate 0.0
+  set diffusion 0.0
+  foreach iterm [$net getITerms] {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    set gate [expr {$gate + [area_of $areas $key ANTENNAGATEAREA]}]
+    set diffusion [expr {$diffusion + [area_of $areas $key ANTENNADIFFAREA]}]
+  }
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  dict set antenna [$bterm getName] [list $gate $diffusion $layer]
+}
+
+set file [open $handoff/dhz.lef]
+set lines [split [read $file] "\n"]
+close $file
+set output {}
+set pin ""
+set written 0
+foreach line $lines {
+  regexp {^\s*PIN\s+(\S+)} $line -> pin
+  lappend output $line
+  if {[regexp {^\s*USE SIGNAL} $line] && [dict exists $antenna $pin]} {
+    lassign [dict get $antenna $pin] gate diffusion layer
+    if {$diffusion > 0} {
+      lappend output [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diffusion $layer]
+    }
+    if {$gate > 0} {
+      lappend output "    ANTENNAMODEL OXIDE1 ;"
+      lappend output [format "    ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]
+    }
+    incr written
+  }
+}
+if {$written != [dict size $antenna]} {
+  error "antenna figures written for $written of [dict size $antenna] signal pins"
+}
+set file [open $handoff/dhz.lef w]
+puts -nonewline $file [join $output "\n"]
+close $file
+
 # PIN ORDER
 # Signal pins are ordered along their edge from the south-west corner (x
 # rising on north and south, y rising on west and east). The supply stripes

@@ -52,6 +52,8 @@ def read_lef(path):
             pin["direction"] = words[1].lower()
         elif words[0] == "USE" and pin:
             pin["use"] = words[1].lower()
+        elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin:
+            pin[words[0]] = pin.get(words[0], 0.0) + float(words[1])
         elif words[0] == "OBS":
             in_obstruction = True
             pin = None
@@ -82,6 +84,37 @@ def read_netlist_ports(path, module):
         else:
             ports[name] = direction
     return ports
+
+
+def read_cell_antennas(paths):
+    areas = {}
+    macro = pin = None
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                key = (macro, pin, words[0])
+                areas[key] = areas.get(key, 0.0) + float(words[1])
+    return areas
+
+
+def read_port_connections(path, module, ports):
+    # Every cell pin that the netlist joins to a port bit
+    text = Path(path).read_text()
+    start = re.search(rf"^module {re.escape(module)}\b", text, re.M)
+    body = text[start.start():text.index("endmodule", start.start())] if start else ""
+    connections = {port: [] for port in ports}
+    for master, body_pins in re.findall(r"^\s*(sg13g2_\w+|RM_\w+)\s+(?:\\\S+|\S+)\s*\((.*?)\);", body, re.M | re.S):
+        for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body_pins):
+            if net in connections:
+                connections[net].append((master, pin))
+    return connections
 
 
 def liberty_tokens(text):
@@ -243,7 +276,30 @@ def check_pins(handoff, netlist, module):
     top_layers = {rect[0] for pin in lef["pins"].values() for rect in pin["rects"]} | lef["obstructions"]
     verdict("lef/topmetal2", "TopMetal2" not in top_layers, "nothing on TopMetal2" if "TopMetal2" not in top_layers
             else "shapes on TopMetal2")
-    return ports, width * height
+    return ports, width * height, lef
+
+
+def check_antennas(lef, netlist, module, ports, cell_lefs):
+    areas = read_cell_antennas(cell_lefs)
+    connections = read_port_connections(netlist, module, ports)
+    verdict("cells/antenna_figures", len(areas) > 0, f"{len(areas)} antenna figures in {len(cell_lefs)} cell LEFs")
+    off = []
+    gates = diodes = 0
+    for port in sorted(ports):
+        pin = lef["pins"].get(port, {})
+        for kind in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            expected = sum(areas.get((master, cell_pin, kind), 0.0) for master, cell_pin in connections[port])
+            given = pin.get(kind, 0.0)
+            if abs(given - expected) > 0.0001:
+                off.append(f"{port}({kind} {given:.4f}, netlist {expected:.4f})")
+        gates += pin.get("ANTENNAGATEAREA", 0.0) > 0
+        diodes += pin.get("ANTENNADIFFAREA", 0.0) > 0
+    unprotected = [port for port, direction in ports.items() if direction == "input"
+                   and lef["pins"].get(port, {}).get("ANTENNAGATEAREA", 0.0) > 0
+                   and lef["pins"].get(port, {}).get("ANTENNADIFFAREA", 0.0) == 0]
+    verdict("lef/antennas", not off and not unprotected,
+            f"{gates} pins with gate area, {diodes} with diffusion; differing from the netlist: {listed(off) or 'none'}; "
+            f"inputs with a gate and no diode: {listed(unprotected) or 'none'}")
 
 
 def check_liberty(handoff, module, corner, ports, outline):
@@ -452,9 +508,11 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--signoff", required=True, type=Path)
     parser.add_argument("--module", default="dhz")
+    parser.add_argument("--cell-lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
-    ports, outline = check_pins(arguments.handoff, arguments.netlist, arguments.module)
+    ports, outline, lef = check_pins(arguments.handoff, arguments.netlist, arguments.module)
+    check_antennas(lef, arguments.netlist, arguments.module, ports, arguments.cell_lef)
     for corner in CORNERS:
         pins = check_liberty(arguments.handoff, arguments.module, corner, ports, outline)
         if pins is not None:

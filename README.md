@@ -10,40 +10,38 @@ clock.
 
 ![Routed layout, run rel-5](runs/routed.png)
 
-Release 1.0 is commit e2f0875. `make signoff` from a clean checkout of it
-(run rel-6) gives SIGNOFF PASS, and every part of it passes: scan shift on
-the final netlist, the four-state reset run, clock insertion, floorplan and
-pins, and the hand-off views with their checks. `signoff run
-signoff/dhz.toml --release` on that commit and layout also gives SIGNOFF
-PASS (30 passed). The release commit differs from 9245960, whose clean
-`make signoff` is run rel-5, only in the sign-off record that rel-5 wrote,
-and rel-6 rebuilt the same layout. The figures below come from rel-5 and
-rel-6. Later commits hold
-only this README, the documents and the run records.
+This commit is the candidate for release 1.1. It adds to release 1.0
+(commit e2f0875, run rel-6) an antenna diode beside each input port and
+beside each gate whose antenna ratio comes within 10% of the limit, antenna
+figures on the LEF pins, and the strict antenna check as a part of `make
+signoff`. The figures below come from run antenna-4, which repeated the ECO
+stage and what follows it on a copy of rel-6's detailed route with these
+scripts: SIGNOFF PASS (29 passed), and the clock insertion, floorplan, scan,
+four-state, strict antenna and hand-off checks all passed.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| clk setup, slow corner, 5% OCV | 8.333 ns, 0.25 ns uncertainty | WNS +0.162 ns, 10,996 endpoints | rel-5, rel-6 | met |
-| hold, every corner and mode | 0.05 ns uncertainty | WNS +0.050 ns (fast, func) | rel-5, rel-6 | met |
-| pclk, shift mode | 20 ns, 40 ns | met | rel-5, rel-6 | met |
-| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.106 ns (clk), 0.135 ns (pclk) | rel-5, rel-6 | met |
-| clock insertion on clk | at most 2.7 ns | 2.505 ns to the worst sink, slow corner | check-insertion in rel-5 | met |
-| register clock-pin slew, typical | at most 150 ps | 93 ps | rel-5, rel-6 | met |
-| slew, capacitance, fanout 8 | Liberty limits | no violation | rel-5, rel-6 | met |
-| static IR drop | 3% per rail | 0.084% (1.01 mV) | rel-5, rel-6 | met |
-| power, sustained workload | reported | 49.91 mW at the typical corner | rel-5, rel-6 | reported |
-| DRC (main deck), LVS, antennas | clean | clean | rel-5, rel-6 | met |
+| clk setup, slow corner, 5% OCV | 8.333 ns, 0.25 ns uncertainty | WNS +0.176 ns | antenna-4 | met |
+| hold, every corner and mode | 0.05 ns uncertainty | WNS +0.055 ns (fast, func and shift) | antenna-4 | met |
+| pclk, shift mode | 20 ns, 40 ns | met | antenna-4 | met |
+| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.105 ns (clk), 0.135 ns (pclk) | antenna-4 | met |
+| clock insertion on clk | at most 2.7 ns | 2.507 ns to the worst sink, slow corner | check-insertion in antenna-4 | met |
+| register clock-pin slew, typical | at most 150 ps | 93 ps | antenna-4 | met |
+| slew, capacitance, fanout 8 | Liberty limits | no violation | antenna-4 | met |
+| static IR drop | 3% per rail | 0.084% (1.01 mV) | antenna-4 | met |
+| power, sustained workload | reported | 49.91 mW at the typical corner | antenna-4 | reported |
+| DRC (main deck), LVS, antennas | clean | clean | antenna-4 | met |
 | DRC, the kit's extra rules | clean | clean | drc-extra-2 on the rel-5 layout | met |
-| antennas, each layer judged by the diffusion joined up to it (own check) | no marker | one gate at 200.03 against 200 | antenna-2 | missed, listed below |
-| latency, port to port | at most 20 cycles | 18 on the RTL and on the final netlist | rel-5 (bench, gatesim) | met |
-| throughput | 1000 pixels per 1000 cycles | 1000 on the RTL and on the final netlist | rel-5 (bench, gatesim) | met |
-| grid lag | 1 frame | 1 on the RTL and on the final netlist | rel-5 (bench, gatesim) | met |
-| coverage, mutants | sign-off bars | lines 99.19%, branches 99.05%, mutants 96.7%, control 70.0% | rel-5, rel-6 | met, control at its bar |
-| outline | 3,060,000 to 3,125,000 um2, 1.249 to 1.251 | 1965.60 x 1572.48 um, 3,090,867 um2, 1.2500 | rel-5, rel-6 | met |
-| scan | ten chains, by clock domain | 9 on clk (525, 526), 1 on pclk (506), shifted on the final netlist | rel-5 (check-scan) | met |
-| size | about 31,000 cells | 42,250 synthesized logic cells, 50,789 placed | rel-5, rel-6 | over, listed in `signoff/pending` |
+| antennas, each layer judged by the diffusion joined up to it (own check) | no marker | no marker | antenna-4 | met |
+| latency, port to port | at most 20 cycles | 18 on the RTL and on the final netlist | antenna-4 (bench, gatesim) | met |
+| throughput | 1000 pixels per 1000 cycles | 1000 on the RTL and on the final netlist | antenna-4 (bench, gatesim) | met |
+| grid lag | 1 frame | 1 on the RTL and on the final netlist | antenna-4 (bench, gatesim) | met |
+| coverage, mutants | sign-off bars | lines 99.19%, branches 99.05%, mutants 96.7%, control 70.0% | antenna-4 | met, control at its bar |
+| outline | 3,060,000 to 3,125,000 um2, 1.249 to 1.251 | 1965.60 x 1572.48 um, 3,090,867 um2, 1.2500 | antenna-4 | met |
+| scan | ten chains, by clock domain | 9 on clk (525, 526), 1 on pclk (506), shifted on the final netlist | antenna-4 (check-scan) | met |
+| size | about 31,000 cells | 42,250 synthesized logic cells, 50,906 placed | antenna-4 | over, listed in `signoff/pending` |
 
 The size row is the one item listed in `signoff/pending`. WINDOW_DEPTH is at
 16, the end of its range, so the frozen RTL is larger than the
@@ -56,12 +54,11 @@ on their own (record `rel-5`, run drc-extra-2).
 
 `make check-antenna-strict` runs the kit's antenna deck with each metal layer
 judged only by the diffusion that joins the gate up to that layer (record
-`antenna-1`). Sign-off's antenna check and the kit's deck as shipped pass the
-release layout. The strict check fails on one gate, `place13150/A` on
-`u_store.mem_din[40]`, at a cumulative ratio of 200.03 against 200
-(`check_antennas` reads 199.31). The ECO stage puts diodes only at SRAM pins,
-where the strict deck had found 247 and 204 before; it does not yet judge the
-other nets. The check is therefore not a part of `make signoff`.
+`antenna-1`), and is a part of `make signoff`. It found one standard-cell gate
+at 200.03 on the release 1.0 layout. The ECO stage now puts a diode beside
+every gate that `check_antennas` reads above 90% of the limit (70% at an SRAM
+pin) before its driver joins, and beside every input port, and the check
+passes (record `antenna-3`).
 
 ## What is here
 
@@ -90,7 +87,7 @@ installs Icarus Verilog and NumPy where they are missing.
 |---|---|
 | `make ci` | the landing check, the test command of this repository (`.ci/run`), about 9 minutes (9.2 minutes on 4c630a5, with an empty HOME) |
 | `make` | every stage to GDS, then the hand-off views into `build/dhz/handoff` |
-| `make signoff` | `make` from a clean build, the sign-off command with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, hand-off views; fails if any part fails |
+| `make signoff` | `make` from a clean build, the sign-off command with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, strict antenna check, hand-off views; fails if any part fails |
 | `make handoff`, `make check-handoff` | the hand-off views and their checks |
 | `make check-bench` | the eleven bench runs on the RTL with Verilator |
 | `make check-fullsize` | four 1280 x 960 frames at camera timing, bit-exact |
@@ -98,7 +95,7 @@ installs Icarus Verilog and NumPy where they are missing.
 | `make check-function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place`, `make final` | synthesis through placement, or through the ECO to GDS |
 | `make picture` | the layout picture (`PICTURE_DB`, `PICTURE`) |
-| `make check-antenna-strict` | the kit's antenna deck judged layer by layer on `build/dhz/6_final.gds` (about 8 minutes; fails on one gate of the release layout, see above) |
+| `make check-antenna-strict` | the kit's antenna deck judged layer by layer on `build/dhz/6_final.gds` (about 10 minutes, one thread) |
 
 Use `THREADS=8` for the flow: runs repeat exactly at a fixed thread count,
 and the recorded runs used eight. `build/` may be a link to a folder under
@@ -114,15 +111,14 @@ Closed: the specification, its reviews, the model, the RTL at full size, the
 bench with its three figures on the RTL and the final netlist, coverage and
 mutants, the full-size test, the constraints of both modes, the flow from
 synthesis through a scripted two-round ECO to GDS, the power grid, the
-whole sign-off (SIGNOFF PASS, rel-5), the hand-off views with their checks,
-the scan chain order, the memory test through the pixel path, and the
+whole sign-off (SIGNOFF PASS, antenna-4), the strict antenna check, the
+hand-off views with their checks (antenna figures on the LEF pins among
+them), the scan chain order, the memory test through the pixel path, and the
 integration notes with the final figures.
 
 Open:
 
 - The size row above.
-- The strict antenna check misses on one standard-cell gate (200.03 against
-  200), as described above.
 - The control mutant draw passes at its bar, 14 of 20. Its six survivors (92,
   94, 95, 96, 103 and 109) change no output of the block in any bench run:
   an idle clock gate left open, a window base that moves while no pixel is
@@ -137,6 +133,9 @@ Open:
   Clock tree).
 - The product registers of the refinement multiplier reach setup through
   useful skew added by the ECO stage (record `eco-4`).
+- The LEF gives no partial metal area for the block's own wire from a pin to
+  its port buffer, and the extra DRC rules were last run on the release 1.0
+  layout (drc-extra-2).
 
 The block is flat, so the flat-timing script that a hierarchy needs does not
 apply.
