@@ -207,7 +207,7 @@ check-xprop:
 SIGNOFF_OUT ?= build/signoff/dhz
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_PARTS ?= signoff-run check-scan check-xprop check-insertion check-floorplan check-antenna-strict handoff check-handoff
-.PHONY: signoff signoff-parts signoff-run
+.PHONY: signoff signoff-parts signoff-run worst-paths
 
 signoff: final
 	$(MAKE) --no-print-directory signoff-parts
@@ -227,6 +227,12 @@ signoff-run:
 	mkdir -p $(LOGS)
 	signoff run signoff/dhz.toml -D layout=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record 2>&1 | tee $(LOGS)/signoff.log
 	tail -n 1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS'
+
+# Worst setup and hold path of the sign-off run in SIGNOFF_OUT, as an excerpt
+# for runs/ named after RUN.
+RUN ?= latest
+worst-paths:
+	python3 flow/scripts/worst_paths.py $(SIGNOFF_OUT) $(RUN) runs/$(RUN)-worst-paths.txt
 
 # HAND-OFF VIEWS
 # Built from the final views of BUILD into BUILD/handoff once the final stage

@@ -22,7 +22,7 @@ assumption about their phase. ``clk`` is also the pixel clock of the tone
 mapper and the formatter. Inside the block the insertion delay on ``clk`` is at
 most 2.7 ns to every flop and macro clock pin, the same as in those two
 neighbours, so the chip balances the three blocks at their clock pins. In the
-final layout (run antenna-4) it is 1.20 to 2.507 ns at the slow corner, with a
+final layout (runs antenna-4 and rel-7) it is 1.20 to 2.507 ns at the slow corner, with a
 mean of 2.181 ns at the registers; the earliest sinks are the SRAM clock pins,
 which take an early branch for hold. The Liberty arcs include this insertion
 delay.
@@ -146,7 +146,7 @@ bound of 0.38 W, nearly the block's whole allowance. The chip's TopMetal2
 straps must therefore cross the block at most 500 um apart. The power of the
 sustained workload is 49.91 mW at the typical corner, 22.6 mW of it in the
 clock network, and the block's own static drop is then at most 0.084%
-(1.01 mV) on either rail (sign-off run antenna-4). The plan derives the grid, section Power grid.
+(1.01 mV) on either rail (sign-off runs antenna-4 and rel-7). The plan derives the grid, section Power grid.
 
 Stream behaviour
 ----------------
@@ -218,7 +218,7 @@ Chains                             Clock    Ports
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz
 at most. ``test_mode`` holds both reset synchronizers released and both clock
-gates open. In the final layout (run antenna-4) chains 0 to 8 hold 525 or 526
+gates open. In the final layout (runs antenna-4 and rel-7) chains 0 to 8 hold 525 or 526
 flops each and chain 9 holds 506, 5,232 scan flops in all. The hand-off file
 ``dhz_scan_chains.csv`` gives every chain's flops in shift order, generated
 from the final database, and ``make check-scan`` shifts a pattern through
@@ -469,7 +469,7 @@ edges and on Metal3 at the east and west edges. ``VDD`` and ``VSS`` are the
 The writer gives no antenna figures, so the hand-off step adds them to each
 signal pin: the sums of ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` over the
 cell pins on the pin's net, taken from the cells' LEF (94 inputs with a gate,
-171 pins with diffusion in run antenna-4).
+171 pins with diffusion in runs antenna-4 and rel-7).
 
 In ``dhz_pins.csv`` the pins of an edge are numbered from its south-west end,
 with x rising on the north and south edges and y rising on the east and west
@@ -503,7 +503,7 @@ models therefore hold nominal delays of the block at each corner:
 ``rst_n`` and ``presetn`` have a setup arc from their one-period bound and no
 hold arc.
 
-Clock insertion in the models (run antenna-4):
+Clock insertion in the models (runs antenna-4 and rel-7):
 
 ======== ================== ==================
 Clock    Slow, min to max   Fast, min to max
@@ -515,7 +515,7 @@ Clock    Slow, min to max   Fast, min to max
 The models carry no on-chip variation of the block's own clock tree and
 paths. Under the port budgets of these notes, a model gives more slack than
 sign-off does. The figures below are the model's slack less the worst
-sign-off slack of each port (run antenna-4). A positive
+sign-off slack of each port (runs antenna-4 and rel-7). A positive
 figure means the model is optimistic.
 
 ================= ================== ================== ================== ==================
@@ -586,7 +586,7 @@ The last two checks tie the models to sign-off through one STA in which only
 the driving cells and the derates differ. The check also writes the model's
 slack against sign-off for each port, which gives the table above.
 
-Results on run antenna-4:
+Results on runs antenna-4 and rel-7:
 
 ========================= ================================= =================================
 Check                     Slow                              Fast
@@ -611,14 +611,15 @@ The shift SDC files are written but not timed by the check.
 Not checked
 -----------
 
-The sign-off run antenna-4 passed every check. These parts lie outside
-what its checks and the project's own scripts cover:
+The release sign-off (run rel-7, the layout of antenna-4) passed every
+check. These parts lie outside what its checks and the project's own scripts
+cover:
 
 - The SRAM macros are the kit's black boxes in DRC and LVS, and only their
   pins and the metal around them are checked.
 - The kit's density rules were not run. The extra DRC rules are left out of
   the sign-off configuration, as at a release of this size, and were run once
-  on the same layout with no marker (run drc-extra-2).
+  on the same layout with no marker (run drc-extra-3).
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0,
   do not compare ``scan_out``, and rest 11 of 17,988 compare points (product
   bits of ``u_recover``) on 20,000 random cycles rather than a proof.

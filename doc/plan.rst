@@ -265,9 +265,10 @@ later synthesis or repair setting can move them. From freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test.
 
 Release 1.0 is commit e2f0875, and ``make signoff`` from a clean checkout of
-it (run rel-6) gives SIGNOFF PASS with every part of it passing. The layout
-that follows it adds antenna diodes at the input ports and at gates near the
-antenna limit (run antenna-4).
+it (run rel-6) gives SIGNOFF PASS with every part of it passing. Release 1.1
+is commit 4b2a63a, which adds antenna diodes at the input ports and at gates
+near the antenna limit, and ``make signoff`` from a clean checkout of it (run
+rel-7) gives SIGNOFF PASS with every part passing.
 
 The macros stand in two rows at the north edge and two at the south edge, flush
 with the west and east core edges. Each south inner macro sits one 90 um

@@ -29,7 +29,9 @@ drc-extra-2   extra DRC rules        9245960    n/a    n/a    n/a      n/a      
 rel-5         make signoff, PASS     9245960    0.162  0      0.050    0         0     802,012 50,789
 rel-6         make signoff, release  e2f0875    0.162  0      0.050    0         0     802,012 50,789
 antenna-3     ECO margin diodes      see record 0.161  0      0.055    0         0     802,137 50,810
-antenna-4     ECO port diodes        see record 0.176  0      0.055    0         0     802,660 50,906
+antenna-4     ECO port diodes        4b2a63a    0.176  0      0.055    0         0     802,660 50,906
+drc-extra-3   extra DRC rules        4b2a63a    n/a    n/a    n/a      n/a       0     n/a     n/a
+rel-7         make signoff, release  4b2a63a    0.176  0      0.055    0         0     802,660 50,906
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -61,4 +63,6 @@ the release run of e2f0875 and rebuilt rel-5's layout exactly (``rel-6.rst``).
 ``antenna-3`` and ``antenna-4`` repeat the ECO stage and what follows it on a
 copy of rel-6's detailed route, with a diode at every gate near the antenna
 limit and then also at every input port; their slack is the sign-off run's
-(record ``antenna-3.rst``).
+(record ``antenna-3.rst``). ``rel-7`` is the release run of 4b2a63a and
+rebuilt antenna-4's layout exactly; ``drc-extra-3`` ran the extra DRC rules
+on that layout (``rel-7.rst``).
