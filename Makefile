@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD ?= build/dhz
-THREADS ?= 4
+THREADS ?= 8
 SRAM_LIB_DIR = $(abspath $(BUILD))/lib
 export BUILD THREADS PLATFORM_DIR SRAM_LIB_DIR
 

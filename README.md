@@ -116,9 +116,11 @@ installs Icarus Verilog and NumPy where they are missing.
 | `make worst-paths RUN=NAME` | the worst setup and hold path of the sign-off run in `SIGNOFF_OUT` (`build/signoff/dhz` unless given) into `runs/NAME-worst-paths.txt` |
 | `make check-antenna-strict` | the kit's antenna deck judged layer by layer on `build/dhz/6_final.gds` (about 10 minutes, one thread) |
 
-Use `THREADS=8` for the flow: runs repeat exactly at a fixed thread count,
-and the recorded runs used seven for the flow of route-150-2 and six for each sign-off run. `build/` may be a link to a folder under
-`/var/cache`; a stage runs again only when the content of its inputs changes.
+`THREADS` (default 8) sets the flow's threads and the sign-off command's
+jobs. Runs repeat exactly at a fixed thread count, so the default is the
+count of the release rebuild; the flow of route-150-2 used seven. `build/`
+may be a link to a folder under `/var/cache`; a stage runs again only when
+the content of its inputs changes.
 
 ## Status
 
