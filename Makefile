@@ -159,8 +159,10 @@ check-function:
 check-fullsize:
 	tests/run_fullsize.sh
 
+# The block bench with its internal monitors, then the unit benches.
 check-bench:
 	tests/run_bench.sh
+	tests/run_unit.sh
 
 # LAYOUT PICTURE
 PICTURE_DB ?= $(BUILD)/3_3_detail_place.odb

@@ -43,6 +43,7 @@ abc-2         detailed placement     see record -0.724 -112.5 n/a      n/a      
 route-150-1   ECO round 1 (stopped)  ed2bdbc    -0.377 -4.87  0.044    0         0     n/a     n/a
 route-150-2   GDS, flow report       093a868    0.075  0      0.047    0         0     n/a     n/a
 rel-8         sign-off, both grades  093a868    0.075  0      0.047    0         0     865,316 54,992
+monitors-2    mutant tests           see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -91,3 +92,7 @@ first stopped in its ECO stage once its last misses were understood (records
 route-150-2 in both configurations; its WNS is that of ``dhz150`` at the slow
 corner (``dhz`` has +1.742 ns), and both configurations fail one slew item
 (record ``rel-8.rst``).
+
+``monitors-2`` ran the divider's unit bench and the monitor bench on copies
+of the RTL with the survivors 9, 101 and 106 of rel-8 applied by hand; each
+copy fails (record ``monitors-2.rst``).

@@ -245,6 +245,49 @@ module dhz_monitor_tb;
     else if (bench.dut.px_valid) last_word = int'(bench.dut.px_col[10:5]);
   end
 
+  // DIVIDER OVERFLOW
+  // The refinement's divider decides overflow in its first iteration, from the operands registered
+  // at the start: the dividend's bits above the quotient width against the divisor. From the next
+  // cycle until the following start, the flag must equal that compare. Overflow can leave the
+  // quotient unchanged (the raw quotient then saturates too), so it is watched here, not at the
+  // ports.
+  localparam int DIV_QW = 12;
+  bit expected_overflow;
+  bit division_seen;
+  int divisions;
+  int overflows;
+  int overflow_faults;
+
+  initial begin
+    division_seen = 1'b0;
+    divisions = 0;
+    overflows = 0;
+    overflow_faults = 0;
+  end
+
+  always @(posedge bench.dut.u_refine.u_div.clk) begin
+    if (in_reset) begin
+      division_seen = 1'b0;
+    end else if (bench.dut.u_refine.u_div.start) begin
+      expected_overflow = 25'(bench.dut.u_refine.u_div.dividend[33:DIV_QW]) >= bench.dut.u_refine.u_div.divisor;
+      division_seen = 1'b1;
+      divisions++;
+      if (expected_overflow) overflows++;
+    end
+  end
+
+  always @(negedge bench.clk) begin
+    if (functional && !in_reset && division_seen && bench.dut.u_refine.u_div.count != 4'(DIV_QW) &&
+        bench.dut.u_refine.u_div.overflow !== expected_overflow && overflow_faults < 3) begin
+      overflow_faults++;
+      bench.fail($sformatf("divider overflow flag %0b in cycle %0d, count %0d, where its operands give %0b",
+                           bench.dut.u_refine.u_div.overflow, cycle, bench.dut.u_refine.u_div.count,
+                           expected_overflow));
+    end
+  end
+
+  final $display("NOTE monitors: %0d divisions, %0d with overflow", divisions, overflows);
+
 endmodule
 
 module dhz_sram_monitor #(

@@ -106,7 +106,7 @@ installs Icarus Verilog and NumPy where they are missing.
 | `make` | every stage to GDS at 6.666 ns, then the hand-off views into `build/dhz/handoff` |
 | `make signoff` | `make`, the sign-off command for both grades with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, strict antenna check, hand-off views; fails if any part fails |
 | `make handoff`, `make check-handoff` | the hand-off views (SDC of both grades) and their checks |
-| `make check-bench` | the eleven bench runs on the RTL with Verilator |
+| `make check-bench` | the eleven bench runs on the RTL with the internal monitors, and the divider's unit bench, with Verilator |
 | `make check-fullsize` | four 1280 x 960 frames at camera timing, bit-exact |
 | `make check-memtest` | the memory test through the pixel path (about 5 minutes) |
 | `make check-function` | `signoff run --only lock,design,bench,coverage,mutants` for `dhz` and `--only lock,design,bench` for `dhz150` |
@@ -150,13 +150,12 @@ Open:
 - The SRAM clock roots are balanced against the mean register arrival, not
   against each macro's own capture registers, so GS4's read relies on the
   ECO stage's clock buffers on its capture registers.
-- Mutant survivors. Survivor 9 inverts the condition of the divider's
-  overflow update; the quotient's saturation against its limit gives the
-  same result whenever the flag would be set, so no bench run can see it.
-  Survivors 18, 92 and 94 are those of release 1.1 (record `mutants-2`).
-  Survivors 101 (the grid gate's test enable held high) and 106 (no reset on
-  the store's prefetch flag) change no output at the ports in any bench run,
-  since no bench run fails on them, and have no test of their own yet.
+- Mutant survivors of the sign-off draw (rel-8): 9, 18, 92, 94, 101 and
+  106. Each has a test of the project's own that fails on it, outside the
+  draw: the divider's unit bench and overflow monitor for 9, the monitor
+  bench for the others (records `mutants-2` and `monitors-2`). Mutant 106,
+  like 109 of release 1.1, shows only where a bench reset falls during a
+  prefetch read.
 - The LEF gives no partial metal area for the block's own wire from a pin to
   its port buffer.
 
