@@ -132,8 +132,12 @@ beside it inside the block, so the chip's wire to the pin can be of any
 length. The LEF gives each signal pin the gate area and the diffusion area of
 the cells on its net, on the pin's layer (``ANTENNAGATEAREA``,
 ``ANTENNADIFFAREA``), for the chip's own antenna check. Outputs carry the
-diffusion of their port buffer. The block's own wire from a pin to its port
-buffer is not given as partial metal area.
+diffusion of their port buffer. Each signal pin also gives the block's own
+metal and cuts on its net, from the pin shape and the routed wire to the port
+buffer and diode, layer by layer (``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALCUTAREA``); wire pieces that overlap at a bend count twice,
+so the figures err high. The hand-off check holds each pin to at least its
+own shape's metal and, where cells are on its net, to some cut area.
 
 Power
 -----

@@ -15,7 +15,8 @@ write_abstract_lef -bloat_occupied_layers $handoff/dhz.lef
 # The abstract has none, so the chip's antenna check would see no gate behind
 # an input pin and no driver behind an output. Each signal pin gets the gate
 # and diffusion areas of the cell pins on its net (port buffers, hold cells,
-# the port diode), from the cells' LEF, on the pin's layer.
+# the port diode), from the cells' LEF, on the pin's layer, and the partial
+# metal and cut areas of the block's own wire on that net, layer by layer.
 proc area_of {areas key kind} {
   if {[dict exists $areas $key $kind]} {
     return [dict get $areas $key $kind]
@@ -38,6 +39,55 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   close $file
 }
 
+# PARTIAL AREAS
+# The block's own metal and cuts on each pin's net, from the pin shapes and
+# the routed wire of the net (its port buffer or port diode and the wire to
+# them), summed by layer in um2. Where wire pieces overlap at a bend, both
+# are counted, which overstates the area slightly.
+proc partial_areas {bterm net} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set areas {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict incr areas [[$box getTechLayer] getName] [expr {[$box getDX] * [$box getDY]}]
+    }
+  }
+  # An unread pin (apb_paddr[1:0]) has no wire, only its own shape.
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] > 0} {
+      error "signal pin [$bterm getName] has cells on its net and no routed wire"
+    }
+    return [lmap {layer area} $areas {list $layer ROUTING [expr {double($area) / $dbu / $dbu}]}]
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] eq "CUT"} {
+            dict incr areas [$layer getName] [expr {[$box getDX] * [$box getDY]}]
+          }
+        }
+      } else {
+        dict incr areas [[$shape getTechLayer] getName] [expr {[$shape getDX] * [$shape getDY]}]
+      }
+    }
+  }
+  set result {}
+  dict for {layer area} $areas {
+    set type [[[[ord::get_db] getTech] findLayer $layer] getType]
+    lappend result [list $layer $type [expr {double($area) / $dbu / $dbu}]]
+  }
+  return $result
+}
+
 set antenna {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -50,7 +100,7 @@ foreach bterm [$block getBTerms] {
     set diffusion [expr {$diffusion + [area_of $areas $key ANTENNADIFFAREA]}]
   }
   set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-  dict set antenna [$bterm getName] [list $gate $diffusion $layer]
+  dict set antenna [$bterm getName] [list $gate $diffusion $layer [partial_areas $bterm $net]]
 }
 
 set file [open $handoff/dhz.lef]
@@ -63,7 +113,12 @@ foreach line $lines {
   regexp {^\s*PIN\s+(\S+)} $line -> pin
   lappend output $line
   if {[regexp {^\s*USE SIGNAL} $line] && [dict exists $antenna $pin]} {
-    lassign [dict get $antenna $pin] gate diffusion layer
+    lassign [dict get $antenna $pin] gate diffusion layer partial
+    foreach entry [lsort -index 0 $partial] {
+      lassign $entry partial_layer type area
+      set kind [expr {$type eq "CUT" ? "ANTENNAPARTIALCUTAREA" : "ANTENNAPARTIALMETALAREA"}]
+      lappend output [format "    %s %.4f LAYER %s ;" $kind $area $partial_layer]
+    }
     if {$diffusion > 0} {
       lappend output [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diffusion $layer]
     }

@@ -54,6 +54,9 @@ def read_lef(path):
             pin["use"] = words[1].lower()
         elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin:
             pin[words[0]] = pin.get(words[0], 0.0) + float(words[1])
+        elif words[0] in ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA") and pin:
+            partial = pin.setdefault(words[0], {})
+            partial[words[3]] = partial.get(words[3], 0.0) + float(words[1])
         elif words[0] == "OBS":
             in_obstruction = True
             pin = None
@@ -300,6 +303,30 @@ def check_antennas(lef, netlist, module, ports, cell_lefs):
     verdict("lef/antennas", not off and not unprotected,
             f"{gates} pins with gate area, {diodes} with diffusion; differing from the netlist: {listed(off) or 'none'}; "
             f"inputs with a gate and no diode: {listed(unprotected) or 'none'}")
+
+    # Partial areas: each signal pin gives at least its own shape's metal on
+    # its layer, only known layers, and a pin with cells on its net gives
+    # cut area too, since its wire must reach the cells' Metal1 pins.
+    metal_layers = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
+    cut_layers = {"Via1", "Via2", "Via3", "Via4", "TopVia1"}
+    wrong_partial = []
+    for port in sorted(ports):
+        pin = lef["pins"].get(port, {})
+        metal = pin.get("ANTENNAPARTIALMETALAREA", {})
+        cuts = pin.get("ANTENNAPARTIALCUTAREA", {})
+        shape = sum((rect[3] - rect[1]) * (rect[4] - rect[2]) for rect in pin.get("rects", []))
+        layer = pin["rects"][0][0] if pin.get("rects") else None
+        if metal.get(layer, 0.0) < shape - 0.0001:
+            wrong_partial.append(f"{port}(metal on {layer} {metal.get(layer, 0.0):.4f} below its shape {shape:.4f})")
+        elif set(metal) - metal_layers or set(cuts) - cut_layers:
+            wrong_partial.append(f"{port}(layers {' '.join(sorted(set(metal) | set(cuts)))})")
+        elif any(area <= 0 for area in list(metal.values()) + list(cuts.values())):
+            wrong_partial.append(f"{port}(an area not above 0)")
+        elif connections[port] and not cuts:
+            wrong_partial.append(f"{port}(cells on its net and no cut area)")
+    verdict("lef/partial_areas", not wrong_partial,
+            f"{sum(1 for port in ports if lef['pins'].get(port, {}).get('ANTENNAPARTIALMETALAREA'))} pins with partial "
+            f"metal area; wrong: {listed(wrong_partial) or 'none'}")
 
 
 def check_liberty(handoff, module, corner, ports, outline):

@@ -156,8 +156,6 @@ Open:
   bench for the others (records `mutants-2` and `monitors-2`). Mutant 106,
   like 109 of release 1.1, shows only where a bench reset falls during a
   prefetch read.
-- The LEF gives no partial metal area for the block's own wire from a pin to
-  its port buffer.
 
 The block is flat, so the flat-timing script that a hierarchy needs does not
 apply.
