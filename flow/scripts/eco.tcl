@@ -125,9 +125,67 @@ puts "SRAM capture registers skewed: [llength $skewed]"
 # SLEW AND CAPACITANCE
 # A net that detailed routing leaves longer than its global route can break
 # the slew limit once extracted. In route-150-2 one AND-OR output of the
-# store drove 198 fF from a nand3_1, 2.66 ns of slew against 2.51 ns at
-# sign-off. Such nets are repaired here on the extracted parasitics.
-repair_design -slew_margin 5 -cap_margin 5
+# store drove 198 fF over 380 um from a nand3_1, 2.66 ns of slew against
+# 2.51 ns at sign-off. Each signal net with a standard-cell pin over 95% of
+# the cells' slew limit, or over its own capacitance limit, at the slow
+# corner on the extracted parasitics gets a buffer beside its driver that
+# takes over all its loads. repair_design does not serve here: in this
+# session it has no placement estimate and judges its buffers on wire-load
+# models, so in run route-150-3 it left that net as it was, and it split
+# nets for fanout whose new buffers then drove up to 338 fF once routed.
+# Macro pins keep their own limits, which sign-off judges.
+set file [open [lindex $::env(SLOW_LIB_FILES) 0]]
+set text [read $file]
+close $file
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> cell_slew_limit]} {
+  error "no default_max_transition in [lindex $::env(SLOW_LIB_FILES) 0]"
+}
+set_max_transition [expr {0.95 * $cell_slew_limit}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -corner slow
+set text [sta::redirect_string_end]
+set drive_cell sg13g2_buf_4
+set drive_index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] eco_drive_*]]
+set driven {}
+foreach line [split $text "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  regexp {^\s*(\S+)} $line -> name
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "no pin $name from the line: $line"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    puts "macro pin left to its own limit: $line"
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $driven [$net getName]]} continue
+  set driver {}
+  set loads {}
+  foreach member [get_pins -of_objects [get_nets -of_objects $pin]] {
+    set direction [get_property $member direction]
+    if {$direction eq "output"} {
+      lassign [[sta::sta_to_db_pin $member] getAvgXY] found x y
+      set driver [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    } elseif {$direction eq "input"} {
+      lappend loads [get_full_name $member]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    error "net [$net getName] of $name has no driver or no loads"
+  }
+  dict set driven [$net getName] [list $driver $loads $line]
+}
+# Every net is read before the first buffer changes the netlist.
+dict for {net entry} $driven {
+  lassign $entry location loads line
+  set name eco_drive_[incr drive_index]
+  insert_buffer -buffer_cell $drive_cell -load_pins [get_pins $loads] -location $location \
+    -buffer_name $name -net_name ${name}_net
+  puts "$name ($drive_cell) drives the [llength $loads] loads of $net: $line"
+}
+puts "nets given a driving buffer: [dict size $driven]"
 
 # SETUP AND HOLD
 # Setup is repaired by sizing alone, and hold by the few delay cells that it
