@@ -43,6 +43,7 @@ abc-2         detailed placement     see record -0.724 -112.5 n/a      n/a      
 route-150-1   ECO round 1 (stopped)  ed2bdbc    -0.377 -4.87  0.044    0         0     n/a     n/a
 route-150-2   GDS, flow report       093a868    0.075  0      0.047    0         0     n/a     n/a
 rel-8         sign-off, both grades  093a868    0.075  0      0.047    0         0     865,316 54,992
+route-150-3   ECO, sign-off dhz150   9e0a277    0.079  0      0.050    0         0     865,460 n/a
 monitors-2    mutant tests           see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
@@ -96,3 +97,9 @@ corner (``dhz`` has +1.742 ns), and both configurations fail one slew item
 ``monitors-2`` ran the divider's unit bench and the monitor bench on copies
 of the RTL with the survivors 9, 101 and 106 of rel-8 applied by hand; each
 copy fails (record ``monitors-2.rst``).
+
+``route-150-3`` repeated the ECO stage of 9e0a277 (``repair_design`` on the
+extracted parasitics) on a copy of route-150-2's detailed route; sign-off of
+``dhz150`` still failed the same slew net and two new capacitance misses on
+buffers that the repair added, which led to the ECO's own driving buffers of
+abfb2aa (record ``route-150-3.rst``).
