@@ -599,7 +599,9 @@ LEF and pin table      the LEF's signal pins equal the netlist's ports and the
 LEF antenna figures    each signal pin's gate and diffusion areas equal the sums
                        over the cell pins that the netlist joins to its port,
                        within 0.0001 um2, and every input with a gate has a
-                       diode
+                       diode. Each pin's partial metal area on its own layer is
+                       at least its shape's, only the block's layers are named,
+                       and a pin with cells on its net has cut area
 Liberty                every port is present with a capacitance, ``clk`` and
                        ``pclk`` are clocks with insertion arcs, the area is the
                        outline's
@@ -632,6 +634,8 @@ Each check was seen to fail on a bad input:
   table with the order of two rows swapped,
 - a LEF with one gate area raised by 0.01 um2 and one diffusion area lowered,
   and the release 1.0 views, whose inputs have no diode (record antenna-3),
+- a LEF with one pin's cut areas removed and another's partial metal area
+  lowered below its shape's,
 - a fast model written with both corners loaded (2,369 ps off),
 - the nominal SPEF in place of the slow one (250 ps off),
 - a sign-off run on an earlier database (whole2).
