@@ -286,7 +286,10 @@ module dhz_monitor_tb;
     end
   end
 
-  final $display("NOTE monitors: %0d divisions, %0d with overflow", divisions, overflows);
+  always @(posedge bench.clk) begin
+    if (!in_reset && bench.dut.meas_valid)
+      $display("NOTE monitors at cycle %0d: %0d divisions, %0d with overflow", cycle, divisions, overflows);
+  end
 
 endmodule
 
