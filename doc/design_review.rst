@@ -368,7 +368,7 @@ when the findings came in.
      - serious
      - ``dhz150`` locks 3.75 ns in and 3.35 ns out, as at 120 MHz. The port
        registers sit at the pins, so 2.67 ns inside is ample.
-     - sign-off run rel-8 of ``dhz150``, port budgets in func at the slow
+     - sign-off run rel-9 of ``dhz150``, port budgets in func at the slow
        corner
    * - G2
      - The locked period was rounded up. 1,600 x 1,250 x 75 gives 150 MHz, a
@@ -376,7 +376,7 @@ when the findings came in.
        good only to 149.993 MHz.
      - minor
      - The limit is 6.666 ns.
-     - rel-8, period check of ``dhz150``
+     - rel-9, period check of ``dhz150``
    * - G3
      - "The same layout" can only be a new layout. On the release 1.1 layout
        475 endpoints fail at 6.667 ns, and the cure adds pipeline registers,
@@ -387,7 +387,7 @@ when the findings came in.
        configurations, and both products take it. Release 1.1 stays
        recorded.
      - ``make signoff`` of the release 1.2 commit with both configurations
-       (rel-8), and the bench's latency figure on the RTL and the final
+       (rel-9), and the bench's latency figure on the RTL and the final
        netlist (sign-off ``gatesim``)
    * - G4
      - The plan checked stages against 6.4 ns (period less uncertainty)
@@ -405,7 +405,7 @@ when the findings came in.
        Every stage was measured at placement with ideal clocks (run grade-4:
        r8 seed 0.00 ns, r14 +0.04 ns, refinement multiply -0.01 ns), and the
        paths near zero are left to sizing after the clock tree.
-     - run record ``grade-3`` and sign-off ``slack`` in run rel-8
+     - run record ``grade-3`` and sign-off ``slack`` in run rel-9
    * - G5
      - The ECO stage's useful-skew rule could push GS4's capture registers
        over the 2.7 ns insertion cap at 150 MHz. The 512x64 read leaves about
@@ -418,7 +418,7 @@ when the findings came in.
        SRAM capture register that misses the margin from its macro, and only
        if its clock arrives before 2.5 ns, so one buffer keeps it under the
        cap (run route-150-1 found GS2's capture registers 0.056 ns short).
-     - insertion check on the final database of rel-8
+     - insertion check on the final database of rel-9
    * - G6
      - The minimum vertical blanking was derived from the 35-cycle flush and
        is not derived again for 38 cycles. At 160 x 96 the flush grows from

@@ -27,8 +27,8 @@ assumption about their phase. ``clk`` is also the pixel clock of the tone
 mapper and the formatter. Inside the block the insertion delay on ``clk`` is at
 most 2.7 ns to every flop and macro clock pin, the same as in those two
 neighbours, so the chip balances the three blocks at their clock pins. In the
-final layout (run rel-8) it is 1.041 to 2.277 ns at the slow corner, with
-a mean of 1.900 ns at the registers; the earliest sinks are the SRAM clock
+final layout (run rel-9) it is 1.040 to 2.285 ns at the slow corner, with
+a mean of 1.899 ns at the registers; the earliest sinks are the SRAM clock
 pins, which take an early branch for hold. The insertion does not depend on
 the grade. The Liberty arcs include this insertion delay.
 
@@ -163,10 +163,10 @@ sized for a bound of 0.38 W at 120 MHz, which scales to about 0.48 W at
 at the 120 MHz bound and about 43 mV at the 150 MHz bound, more than the
 block's whole allowance. The chip's TopMetal2 straps must therefore cross the
 block at most 500 um apart, which keeps that part under 4.5 mV at either
-grade. At 150 MHz the power of the sustained workload is 70.60 mW at the
-typical corner (56.92 mW at 120 MHz), and the block's own
+grade. At 150 MHz the power of the sustained workload is 70.51 mW at the
+typical corner (56.84 mW at 120 MHz), and the block's own
 static drop is then at most 0.140% (1.68 mV) on either rail (sign-off
-run rel-8 of ``dhz150``). The plan derives the grid, section Power grid.
+run rel-9 of ``dhz150``). The plan derives the grid, section Power grid.
 
 Stream behaviour
 ----------------
@@ -238,7 +238,7 @@ Chains                             Clock    Ports
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz
 at most. ``test_mode`` holds both reset synchronizers released and both clock
-gates open. In the final layout (run rel-8) chains 0 to 8 hold 561 or
+gates open. In the final layout (run rel-9) chains 0 to 8 hold 561 or
 562 flops each and chain 9 holds 506, 5,557 scan flops in all. The
 hand-off file ``dhz_scan_chains.csv`` gives every chain's flops in shift
 order, generated from the final database, and ``make check-scan`` shifts a
@@ -648,15 +648,15 @@ shift mode does not use.
 Not checked
 -----------
 
-The release sign-off (run rel-8) judges the one layout in both
+The release sign-off (run rel-9) judges the one layout in both
 configurations, ``dhz`` and ``dhz150``. These parts lie outside what its
 checks and the project's own scripts cover:
 
 - The SRAM macros are the kit's black boxes in DRC and LVS, and only their
   pins and the metal around them are checked.
 - The kit's density rules were not run. The extra DRC rules are left out of
-  the sign-off configuration, as at a release of this size. They were last
-  run on the release 1.1 layout, with no marker (run drc-extra-3).
+  the sign-off configuration, as at a release of this size. They ran on the
+  release 1.2 layout with no marker (run drc-extra-4).
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0,
   do not compare ``scan_out``, and rest 10 of 18,973 compare points
   (luma bits of ``u_luma`` among them) on 20,000 random cycles rather than a proof.

@@ -8,8 +8,8 @@ that grid with a guided filter, and recover every pixel of the following frame
 from the refined grid. The block is one flat level, ``dhz``, on IHP SG13G2,
 with eight SRAM macros. One layout is signed off at two speed grades at the
 slow corner (1.08 V, 125 C), as ``dhz`` at 120 MHz and as ``dhz150`` at
-150 MHz. It has about 43,000 standard cells after synthesis and 49,000 after
-placement.
+150 MHz. It has 44,338 logic cells after synthesis and 55,251 standard cells
+after placement and repair (run rel-9).
 
 We keep the block flat. A flat OpenROAD run of this size fits the machine, and
 one level needs no abstracts and no split of budgets between levels.
@@ -770,23 +770,31 @@ hold WNS        -0.66 ns  SRAM ``A_DIN`` pins, before the clock tree
 Closure
 ~~~~~~~
 
-Release 1.2 is built at 6.666 ns (run route-150-2). After routing and
-extraction only the SRAM reads of GS4 were short, by 0.110 ns on 98 capture
-registers, because the macro's clock pin leads its registers by 0.72 ns
-instead of 1.0 ns (section Clock tree). The ECO stage mends the last misses
-on the routed database, in two rounds, each on a fresh extraction scaled
-per corner as sign-off scales it:
+Release 1.2 is built at 6.666 ns (runs route-150-2 and rel-9). After
+routing and extraction only the SRAM reads of GS4 are short, by about
+0.11 ns on some hundred capture registers, because the macro's clock pin
+leads its registers by 0.72 ns instead of 1.0 ns (section Clock tree). The
+ECO stage mends the last misses on the routed database, in two rounds, each
+on a fresh extraction scaled per corner as sign-off scales it:
 
 * a register clock pin over 150 ps of slew moves to a nearby leaf buffer of
-  its net (no register needed it in route-150-2, since the south channels
-  have roots of their own),
+  its net (none needed it in rel-9, since the south channels have roots of
+  their own),
 * an SRAM capture register under the 0.2 ns setup margin from its macro,
   whose own paths have over 1 ns to spare, whose D pin holds by over 0.5 ns
   and whose clock arrives before 2.5 ns, gets one clock buffer in front of
-  its clock pin, about 0.1 ns at the slow corner (277 registers in the first
-  round and 198 in the second). No other register is skewed. The refinement
-  multiplier, which needed six such buffers in release 1.1, has a cycle of
-  its own.
+  its clock pin, about 0.1 ns at the slow corner (273 registers in the first
+  round and 180 in the second in rel-9). No other register is skewed. The
+  refinement multiplier, which needed six such buffers in release 1.1, has a
+  cycle of its own.
+* a signal net with a standard-cell pin over 95% of the slew limit, or over
+  a capacitance limit, gets a ``sg13g2_buf_4`` beside its driver that takes
+  over its loads. In route-150-2 one store AND-OR output, a
+  ``sg13g2_nand3_1`` driving 198 fF over 380 um, broke the slew limit
+  (2.663 against 2.507 ns). ``repair_design`` did not mend it in this
+  session, since it judges its buffers on wire-load models once the SPEF is
+  read, and it added two capacitance misses (record route-150-3). In rel-9
+  no net needed the buffer.
 * setup is sized without pin swaps, buffer removal or cloning, whose changed
   nets no longer fit the extracted parasitics, and hold gets delay cells.
 * an input whose cumulative antenna ratio exceeds 70% of the limit at an
@@ -797,13 +805,11 @@ per corner as sign-off scales it:
 * every input port that drives a gate gets a diode beside its pin, so that
   the chip's wire to the pin cannot charge the gates behind it.
 
-The flow's final report gives setup +0.075 ns at the slow corner and hold
-+0.047 ns at the fast corner, and sign-off (run rel-8) reads the same: setup
-+0.075 ns at 150 MHz (+1.742 ns at 120 MHz) on GS4's read, hold +0.047 ns on
-GS4's data input. One net, an AND-OR output of the store that routing left
-at 198 fF on a ``sg13g2_nand3_1``, breaks the slew limit (2.663 against
-2.507 ns), so the ECO stage now also repairs slew and capacitance on the
-extracted parasitics before it repairs setup and hold.
+The flow's final report gives setup +0.047 ns at the slow corner and hold
++0.052 ns at the fast corner, and sign-off (run rel-9, release 1.2) reads
+the same: setup +0.047 ns at 150 MHz (+1.714 ns at 120 MHz), from the
+refinement's phase counter into its accumulator, hold +0.052 ns, and no
+electrical miss.
 
 Size
 ----

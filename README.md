@@ -7,42 +7,32 @@ of the next frame from the refined grid, one pixel a clock. It is one flat
 block, `dhz`, on IHP SG13G2 with eight SRAM macros, between the tone mapper
 (west) and the output formatter (east), with an APB port on its own clock.
 
-![Routed layout, run rel-8](runs/routed.png)
+![Routed layout, run rel-9](runs/routed.png)
 
-The release 1.2 layout (runs route-150-2 and rel-8) is built by commit
-093a868 (RTL freeze e11026b). One layout serves two speed grades: the
-60 fps product runs `clk` at 120 MHz (configuration `signoff/dhz.toml`) and
-the 75 fps product at 150 MHz (`signoff/dhz150.toml`, period 6.666 ns). The
-outline, pins, macros, function and 18-cycle latency are those of release
-1.1. Release 1.2 is not signed off. The release run rel-8 (the parts of `make
-signoff` on the layout of route-150-2, both grades) passes 28 checks of each configuration
-and every own script, and fails one: the slew of one routed net (2.663 ns
-against 2.507 ns), which `signoff/pending` lists for both grades. Commit
-9e0a277 adds slew repair to the ECO stage, so `make` on the head of main
-builds a layout that differs from rel-8's in the ECO stage and has not been
-signed off.
-
-Setup, hold, port budgets, clocks, DRC, LVS, IR drop, power, equivalence, gate-level
-simulation, coverage and mutants pass at both grades.
-
-Release 1.1 (commit 4b2a63a, run rel-7) stays recorded in `runs/`.
+Release 1.2 is signed off at both speed grades on one layout: `make signoff`
+from a clean checkout (run rel-9, the layout of commit abfb2aa, RTL freeze
+e11026b) gives SIGNOFF PASS for `signoff/dhz.toml` (the 60 fps product,
+`clk` at 120 MHz) and `signoff/dhz150.toml` (the 75 fps product, 150 MHz,
+period 6.666 ns), and every own script passes. The outline, pins, macros,
+function and 18-cycle latency are those of release 1.1. Release 1.1 (commit
+4b2a63a, run rel-7) stays recorded in `runs/`.
 
 ## Targets and results
 
-Figures are from run rel-8, `make signoff` of the release layout (record
-`runs/rel-8.rst`), for each configuration on the same layout.
+Figures are from run rel-9, `make signoff` of the release layout (record
+`runs/rel-9.rst`), for each configuration on the same layout.
 
 | Target | Required | 150 MHz (`dhz150`) | 120 MHz (`dhz`) | State |
 |---|---|---|---|---|
-| clk setup, slow corner, 5% OCV | 6.666 / 8.333 ns, 0.25 ns uncertainty | WNS +0.075 ns | WNS +1.742 ns | met |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.047 ns (fast) | +0.047 ns (fast) | met |
+| clk setup, slow corner, 5% OCV | 6.666 / 8.333 ns, 0.25 ns uncertainty | WNS +0.047 ns, TNS 0 | WNS +1.714 ns, TNS 0 | met |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.052 ns (fast) | +0.052 ns (fast) | met |
 | pclk, shift mode | 20 ns, 40 ns | met | met | met |
-| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.237 ns (clk), 0.014 ns (pclk) | the same | met |
-| clock insertion on clk (own check) | at most 2.7 ns | 2.277 ns to the worst sink, slow corner | the same layout | met |
-| register clock-pin slew, typical | at most 150 ps | 66 ps | 66 ps | met |
-| slew, capacitance, fanout 8 | Liberty limits | one net at 2.663 ns against 2.507 ns | the same net | **missed**, pending |
-| static IR drop | 3% per rail | 0.140% (1.68 mV) | 0.112% (1.34 mV) | met |
-| power, sustained workload, typical | reported | 70.60 mW at 150 MHz | 56.92 mW at 120 MHz | reported |
+| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.226 ns (clk), 0.012 ns (pclk) | the same | met |
+| clock insertion on clk (own check) | at most 2.7 ns | 2.285 ns to the worst sink, slow corner | the same layout | met |
+| register clock-pin slew, typical | at most 150 ps | 64 ps | 64 ps | met |
+| slew, capacitance, fanout 8 | Liberty limits | met | met | met |
+| static IR drop | 3% per rail | 0.140% (1.68 mV) | 0.112% (1.35 mV) | met |
+| power, sustained workload, typical | reported | 70.51 mW at 150 MHz | 56.84 mW at 120 MHz | reported |
 | DRC (main deck), LVS, antennas | clean | clean | clean | met |
 | antennas, each layer judged by the diffusion joined up to it (own check) | no marker | no marker | the same layout | met |
 | latency, port to port | at most 20 cycles | 18 on the RTL and the final netlist | 18 | met |
@@ -52,29 +42,23 @@ Figures are from run rel-8, `make signoff` of the release layout (record
 | outline | 3,060,000 to 3,125,000 um2, 1.249 to 1.251 | 1965.60 x 1572.48 um, 3,090,867 um2, 1.2500 | the same | met |
 | starting utilization | 53% | 53.77% (outline held from release 1.1) | the same | over, pending |
 | scan | ten chains, by clock domain | 9 on clk (561, 562), 1 on pclk (506), shifted on the final netlist | the same | met |
-| size | about 31,000 cells | 44,338 logic cells after synthesis, 54,992 placed | the same | over, pending |
+| size | about 31,000 cells | 44,338 logic cells after synthesis, 55,251 placed, 864,928 um2 | the same | over, pending |
 
-Every figure is from run rel-8 on the layout of run route-150-2, built from
-commit e11026b with the ECO stage of 093a868.
-
-The worst setup and hold paths of rel-8 are in `runs/rel-8-worst-paths.txt`.
-
-The one miss is a routing effect: detailed routing left a store AND-OR
-gate (`sg13g2_nand3_1`) driving 198 fF into `u_store.pf_data[22]`, and the
-ECO stage repaired setup and hold but not slew on the extracted parasitics.
-Its setup slack is +0.60 ns. Commit 9e0a277 adds slew and capacitance repair
-to the ECO stage; its layout was being built when this release was recorded
-and has no sign-off run yet.
+The worst setup path at both grades runs from the refinement's phase
+counter into its accumulator `u_refine.acc_b[17]`, and the worst hold path
+into a scan input of the refinement's window (`runs/rel-9-worst-paths.txt`).
 
 Each SRAM read is captured by registers beside the macro pins, and the tree
 clocks each macro about 1 ns early. GS4's macro clock leads its capture
-registers by only 0.72 ns, and the ECO stage delays 277 of the store's
-capture registers by one or two clock buffers to make up the rest (record
-`route-150-2`). No other register is skewed, and the refinement multiplier
-now meets setup with a cycle of its own.
+registers by only about 0.72 ns, and the ECO stage delays 273 of the store's
+capture registers by one or two clock buffers (453 buffers) to make up the
+rest. No other register is skewed, and the refinement multiplier meets setup
+with a cycle of its own. The ECO stage also gives a driving buffer to any
+signal net that routing leaves over 95% of the slew limit; the rel-9 layout
+had none (record `route-150-3` for the net that rel-8 missed on).
 
-The kit's extra DRC rules were not run on this layout (the sign-off
-configuration leaves them out, as at release 1.1, run drc-extra-3).
+The kit's extra DRC rules, which the sign-off configuration leaves out, ran
+on the rel-9 layout with no marker (run drc-extra-4).
 
 ## What is here
 
@@ -102,7 +86,7 @@ installs Icarus Verilog and NumPy where they are missing.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing check, the test command of this repository (`.ci/run`), 28 minutes with an empty HOME on f7bca71, with the release run beside it |
+| `make ci` | the landing check, the test command of this repository (`.ci/run`), 25 minutes with an empty HOME on 5f16557, with the release run beside it |
 | `make` | every stage to GDS at 6.666 ns, then the hand-off views into `build/dhz/handoff` |
 | `make signoff` | `make`, the sign-off command for both grades with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, strict antenna check, hand-off views; fails if any part fails |
 | `make handoff`, `make check-handoff` | the hand-off views (SDC of both grades) and their checks |
@@ -135,22 +119,22 @@ in the first iteration, every wide pixel multiply over two stages at the same
 18-cycle latency, the weighted sum in carry-save form), the `dhz150`
 configuration and its SDC period, the review of the grade (G1 to G6), the
 clock tree with roots of its own for the south channels and no repair
-buffers in its hand-built part, the flow to GDS at 6.666 ns, and the
-hand-off views with the SDC of both grades.
+buffers in its hand-built part, the flow to GDS at 6.666 ns, the ECO
+stage's driving buffers for slew, the hand-off views with the SDC of both
+grades and the LEF's partial antenna areas, and the sign-off of both grades
+(rel-9).
 
 Open:
 
-- The slew miss above, in `signoff/pending` for both grades. Release 1.2 is
-  not signed off until a run of the layout of 9e0a277 or later passes.
 - Starting utilization 53.77% against 53%, since release 1.2 keeps the
   outline of release 1.1 and its RTL adds about 4% of cell area
   (`signoff/pending`).
-- The size row: 44,338 logic cells and 54,992 placed against the plan's
+- The size row: 44,338 logic cells and 55,251 placed (rel-9) against the plan's
   31,000, with `WINDOW_DEPTH` at 16, the end of its range (`signoff/pending`).
 - The SRAM clock roots are balanced against the mean register arrival, not
   against each macro's own capture registers, so GS4's read relies on the
   ECO stage's clock buffers on its capture registers.
-- Mutant survivors of the sign-off draw (rel-8): 9, 18, 92, 94, 101 and
+- Mutant survivors of the sign-off draw (rel-8 and rel-9): 9, 18, 92, 94, 101 and
   106. Each has a test of the project's own that fails on it, outside the
   draw: the divider's unit bench and overflow monitor for 9, the monitor
   bench for the others (records `mutants-2` and `monitors-2`). Mutant 106,
