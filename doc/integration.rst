@@ -494,7 +494,7 @@ edges and on Metal3 at the east and west edges. ``VDD`` and ``VSS`` are the
 The writer gives no antenna figures, so the hand-off step adds them to each
 signal pin: the sums of ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` over the
 cell pins on the pin's net, taken from the cells' LEF (94 inputs with a
-gate, 171 pins with diffusion in run rel-8).
+gate, 171 pins with diffusion in run rel-9).
 
 In ``dhz_pins.csv`` the pins of an edge are numbered from its south-west end,
 with x rising on the north and south edges and y rising on the east and west
@@ -618,14 +618,20 @@ The last two checks tie the models to sign-off through one STA in which only
 the driving cells and the derates differ. The check also writes the model's
 slack against sign-off for each port, which gives the table above.
 
-Results on run rel-8:
+Results on run rel-9:
 
 ========================= =================================== ===================================
 Check                     Slow                                Fast
 ========================= =================================== ===================================
-model against STA         332 arcs, worst 1.00 ps             332 arcs, worst 0.85 ps
-STA against sign-off      274 slacks on 154 ports, 0.01 ps    274 slacks on 154 ports, 0.00 ps
+model against STA         332 arcs, worst 0.92 ps             332 arcs, worst 0.87 ps
+STA against sign-off      274 slacks on 154 ports, 0.00 ps    275 slacks on 155 ports, 0.00 ps
 ========================= =================================== ===================================
+
+The two tables above of clock insertion in the models and of the model's
+slack against sign-off by port class are from run rel-8. On rel-9 the check
+reads setup +57.8 to +310.8 ps and hold -24.0 to +223.2 ps at the slow
+corner, and setup +21.7 to +116.8 ps and hold -3.3 to +97.9 ps at the fast
+corner, over all ports; the tables were not read again by class.
 
 Each check was seen to fail on a bad input:
 

@@ -280,6 +280,10 @@ it (run rel-6) gives SIGNOFF PASS with every part of it passing. Release 1.1
 is commit 4b2a63a, which adds antenna diodes at the input ports and at gates
 near the antenna limit, and ``make signoff`` from a clean checkout of it (run
 rel-7) gives SIGNOFF PASS with every part passing.
+Release 1.2 is commit 2707bcb, the 150 MHz grade on a new RTL freeze
+(e11026b) and one new layout: ``make signoff`` from a clean checkout (run
+rel-9) gives SIGNOFF PASS for ``dhz`` and ``dhz150`` with every part
+passing, and ``signoff run --release`` passes for both.
 
 The macros stand in two rows at the north edge and two at the south edge, flush
 with the west and east core edges. Each south inner macro sits one 90 um

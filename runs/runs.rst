@@ -45,6 +45,8 @@ route-150-2   GDS, flow report       093a868    0.075  0      0.047    0        
 rel-8         sign-off, both grades  093a868    0.075  0      0.047    0         0     865,316 54,992
 route-150-3   ECO, sign-off dhz150   9e0a277    0.079  0      0.050    0         0     865,460 n/a
 monitors-2    mutant tests           see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
+rel-9         make signoff, release  2707bcb    0.047  0      0.052    0         0     864,928 55,251
+drc-extra-4   extra DRC rules        2707bcb    n/a    n/a    n/a      n/a       0     n/a     n/a
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -103,3 +105,10 @@ extracted parasitics) on a copy of route-150-2's detailed route; sign-off of
 ``dhz150`` still failed the same slew net and two new capacitance misses on
 buffers that the repair added, which led to the ECO's own driving buffers of
 abfb2aa (record ``route-150-3.rst``).
+
+``rel-9`` is ``make signoff`` from a clean checkout, built at eight threads
+with the ECO stage of abfb2aa, and the release run of release 1.2: both
+configurations give SIGNOFF PASS, and ``signoff run --release`` passes on
+2707bcb for both. Its WNS is that of ``dhz150`` (``dhz`` has +1.714 ns).
+``drc-extra-4`` ran the kit's extra DRC rules on its layout (records
+``rel-9.rst`` and ``drc-extra-4.rst``).

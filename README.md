@@ -9,13 +9,15 @@ block, `dhz`, on IHP SG13G2 with eight SRAM macros, between the tone mapper
 
 ![Routed layout, run rel-9](runs/routed.png)
 
-Release 1.2 is signed off at both speed grades on one layout: `make signoff`
-from a clean checkout (run rel-9, the layout of commit abfb2aa, RTL freeze
-e11026b) gives SIGNOFF PASS for `signoff/dhz.toml` (the 60 fps product,
+Release 1.2 is commit 2707bcb (RTL freeze e11026b), signed off at both
+speed grades on one layout: `make signoff` from a clean checkout (run rel-9)
+gives SIGNOFF PASS for `signoff/dhz.toml` (the 60 fps product,
 `clk` at 120 MHz) and `signoff/dhz150.toml` (the 75 fps product, 150 MHz,
 period 6.666 ns), and every own script passes. The outline, pins, macros,
-function and 18-cycle latency are those of release 1.1. Release 1.1 (commit
-4b2a63a, run rel-7) stays recorded in `runs/`.
+function and 18-cycle latency are those of release 1.1. `signoff run
+--release` passes for both configurations on 2707bcb. Later commits add
+records only. Release 1.1 (commit 4b2a63a, run rel-7) stays recorded in
+`runs/`.
 
 ## Targets and results
 
