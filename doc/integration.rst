@@ -533,30 +533,30 @@ models therefore hold nominal delays of the block at each corner:
 ``rst_n`` and ``presetn`` have a setup arc from their 8.333 ns bound and no
 hold arc.
 
-Clock insertion in the models (run rel-8):
+Clock insertion in the models (run rel-9):
 
 ======== ================== ==================
 Clock    Slow, min to max   Fast, min to max
 ======== ================== ==================
-``clk``  0.92 to 2.16 ns    0.40 to 0.97 ns
-``pclk`` 0.44 to 0.59 ns    0.20 to 0.28 ns
+``clk``  0.92 to 2.17 ns    0.40 to 0.96 ns
+``pclk`` 0.44 to 0.58 ns    0.20 to 0.27 ns
 ======== ================== ==================
 
 The models carry no on-chip variation of the block's own clock tree and
 paths. Under the port budgets of these notes, a model gives more slack than
 sign-off does. The figures below are the model's slack less the worst
-sign-off slack of each port (run rel-8). A positive
+sign-off slack of each port (run rel-9). A positive
 figure means the model is optimistic.
 
 ================= ================== ================== ================== ==================
 Ports             Slow setup         Slow hold          Fast setup         Fast hold
 ================= ================== ================== ================== ==================
-pixel inputs      +229 to +263 ps    +187 to +219 ps    +98 to +111 ps     +85 to +98 ps
-pixel outputs     +58 to +69 ps      -8 to +3 ps        +22 to +26 ps      -1 to +4 ps
-APB inputs        +120 to +321 ps    +52 to +118 ps     +51 to +120 ps     +26 to +47 ps
-APB outputs       +82 to +94 ps      -26 to -16 ps      +27 to +31 ps      -4 to -1 ps
-scan inputs       +73 to +257 ps     +83 to +222 ps     +33 to +106 ps     +33 to +98 ps
-scan outputs      +79 to +115 ps     -9 to +43 ps       +29 to +42 ps      +1 to +17 ps
+pixel inputs      +230 to +268 ps    +179 to +218 ps    +98 to +112 ps     +85 to +97 ps
+pixel outputs     +58 to +70 ps      -8 to +3 ps        +22 to +27 ps      -1 to +4 ps
+APB inputs        +127 to +311 ps    +49 to +111 ps     +52 to +117 ps     +25 to +45 ps
+APB outputs       +80 to +91 ps      -24 to -14 ps      +26 to +30 ps      -3 to -0.1 ps
+scan inputs       +75 to +262 ps     +81 to +223 ps     +33 to +106 ps     +33 to +98 ps
+scan outputs      +82 to +120 ps     -6 to +47 ps       +30 to +43 ps      +3 to +18 ps
 ================= ================== ================== ================== ==================
 
 The chip must hold this margin at the block's ports when it times them with
@@ -627,11 +627,12 @@ model against STA         332 arcs, worst 0.92 ps             332 arcs, worst 0.
 STA against sign-off      274 slacks on 154 ports, 0.00 ps    275 slacks on 155 ports, 0.00 ps
 ========================= =================================== ===================================
 
-The two tables above of clock insertion in the models and of the model's
-slack against sign-off by port class are from run rel-8. On rel-9 the check
-reads setup +57.8 to +310.8 ps and hold -24.0 to +223.2 ps at the slow
+Both tables above come from the views of run rel-9: the insertion from the
+Liberty's clock tree path arcs, and the slack by port class from the check's
+per-port listing (``check/model_against_signoff_CORNER.tsv``), whose widest
+figures are setup +57.8 to +310.8 ps and hold -24.0 to +223.2 ps at the slow
 corner, and setup +21.7 to +116.8 ps and hold -3.3 to +97.9 ps at the fast
-corner, over all ports; the tables were not read again by class.
+corner.
 
 Each check was seen to fail on a bad input:
 

@@ -47,6 +47,7 @@ route-150-3   ECO, sign-off dhz150   9e0a277    0.079  0      0.050    0        
 monitors-2    mutant tests           see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
 rel-9         make signoff, release  2707bcb    0.047  0      0.052    0         0     864,928 55,251
 drc-extra-4   extra DRC rules        2707bcb    n/a    n/a    n/a      n/a       0     n/a     n/a
+store-bench-1 store unit bench       see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -112,3 +113,7 @@ configurations give SIGNOFF PASS, and ``signoff run --release`` passes on
 2707bcb for both. Its WNS is that of ``dhz150`` (``dhz`` has +1.714 ns).
 ``drc-extra-4`` ran the kit's extra DRC rules on its layout (records
 ``rel-9.rst`` and ``drc-extra-4.rst``).
+
+``store-bench-1`` ran the new unit bench of the grid store on the RTL and on
+hand copies with survivor 106 and four other faults applied; each copy fails
+on both seeds (record ``store-bench-1.rst``).

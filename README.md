@@ -92,7 +92,7 @@ installs Icarus Verilog and NumPy where they are missing.
 | `make` | every stage to GDS at 6.666 ns, then the hand-off views into `build/dhz/handoff` |
 | `make signoff` | `make`, the sign-off command for both grades with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, strict antenna check, hand-off views; fails if any part fails |
 | `make handoff`, `make check-handoff` | the hand-off views (SDC of both grades) and their checks |
-| `make check-bench` | the eleven bench runs on the RTL with the internal monitors, and the divider's unit bench, with Verilator |
+| `make check-bench` | the eleven bench runs on the RTL with the internal monitors, and the unit benches of the divider and the grid store, with Verilator |
 | `make check-fullsize` | four 1280 x 960 frames at camera timing, bit-exact |
 | `make check-memtest` | the memory test through the pixel path (about 5 minutes) |
 | `make check-function` | `signoff run --only lock,design,bench,coverage,mutants` for `dhz` and `--only lock,design,bench` for `dhz150` |
@@ -138,10 +138,11 @@ Open:
   ECO stage's clock buffers on its capture registers.
 - Mutant survivors of the sign-off draw (rel-8 and rel-9): 9, 18, 92, 94, 101 and
   106. Each has a test of the project's own that fails on it, outside the
-  draw: the divider's unit bench and overflow monitor for 9, the monitor
-  bench for the others (records `mutants-2` and `monitors-2`). Mutant 106,
-  like 109 of release 1.1, shows only where a bench reset falls during a
-  prefetch read.
+  draw: the divider's unit bench and overflow monitor for 9, the grid store's
+  unit bench for 106 (on every seed, record `store-bench-1`), and the monitor
+  bench for the others (records `mutants-2` and `monitors-2`). These tests
+  reach inside the block or test one unit, so the sign-off draw, which runs
+  only the block bench, still counts the six as survivors.
 
 The block is flat, so the flat-timing script that a hierarchy needs does not
 apply.
