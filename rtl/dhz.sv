@@ -106,6 +106,7 @@ module dhz #(
   dhz_apb u_apb (
     .pclk          (pclk),
     .rst_n         (rst_pclk_n),
+    .test_enable   (test_enable),
     .psel          (apb_psel),
     .penable       (apb_penable),
     .pwrite        (apb_pwrite),
@@ -137,6 +138,7 @@ module dhz #(
     .status        (status),
     .clk           (clk),
     .rst_n         (rst_clk_n),
+    .test_enable   (test_enable),
     .status_live   (status_live),
     .cfg_pending   (cfg_pending),
     .cfg_fresh     (cfg_fresh)
@@ -159,6 +161,7 @@ module dhz #(
   dhz_frame u_frame (
     .clk             (clk),
     .rst_n           (rst_clk_n),
+    .test_enable     (test_enable),
     .vi_valid        (vi_valid),
     .vi_sof          (vi_sof),
     .vi_eol          (vi_eol),
@@ -223,6 +226,7 @@ module dhz #(
   dhz_stats u_stats (
     .clk            (clk),
     .rst_n          (rst_clk_n),
+    .test_enable    (test_enable),
     .lu_valid       (lu_valid),
     .lu_sof         (lu_sof),
     .lu_eol         (lu_eol),
@@ -309,18 +313,19 @@ module dhz #(
   logic        window_pass;
 
   dhz_grid_store u_store (
-    .clk       (clk),
-    .rst_n     (rst_clk_n),
-    .pf_valid  (pf_valid),
-    .pf_row    (pf_row),
-    .pf_word   (pf_word),
-    .pf_rvalid (pf_rvalid),
-    .pf_data   (pf_data),
-    .wr_valid  (wr_valid),
-    .wr_row    (wr_row),
-    .wr_word   (wr_word),
-    .wr_data   (wr_data),
-    .wr_ready  (wr_ready)
+    .clk         (clk),
+    .rst_n       (rst_clk_n),
+    .test_enable (test_enable),
+    .pf_valid    (pf_valid),
+    .pf_row      (pf_row),
+    .pf_word     (pf_word),
+    .pf_rvalid   (pf_rvalid),
+    .pf_data     (pf_data),
+    .wr_valid    (wr_valid),
+    .wr_row      (wr_row),
+    .wr_word     (wr_word),
+    .wr_data     (wr_data),
+    .wr_ready    (wr_ready)
   );
 
   dhz_window #(
@@ -328,6 +333,7 @@ module dhz #(
   ) u_window (
     .clk             (clk),
     .rst_n           (rst_clk_n),
+    .test_enable     (test_enable),
     .px_valid        (px_valid),
     .px_sof          (px_sof),
     .px_eol          (px_eol),

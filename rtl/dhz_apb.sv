@@ -4,6 +4,7 @@ module dhz_apb
 (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // APB
   input  logic        psel,
@@ -159,28 +160,81 @@ module dhz_apb
 
   assign store = complete & pwrite & ~pslverr;
 
+  // Each register but the one-bit control loads only when it is written, so
+  // it has a clock gate of its own and its bits need no hold path.
+  logic [7:0] written;                   // frame size, filter, alpha, eps, range 0 to 3
+
+  assign written[0] = store & (word == ADDR_FRAME_SIZE);
+  assign written[1] = store & (word == ADDR_FILTER);
+  assign written[2] = store & (word == ADDR_ALPHA);
+  assign written[3] = store & (word == ADDR_EPS);
+  assign written[4] = store & (word == ADDR_RANGE0);
+  assign written[5] = store & (word == ADDR_RANGE1);
+  assign written[6] = store & (word == ADDR_RANGE2);
+  assign written[7] = store & (word == ADDR_RANGE3);
+
+  logic [7:0] pclk_register;
+
+  for (genvar r = 0; r < 8; r++) begin : g_gate
+    dhz_clock_gate u_gate (
+      .clk         (pclk),
+      .enable      (written[r]),
+      .test_enable (test_enable),
+      .gclk        (pclk_register[r])
+    );
+  end
+
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg <= CFG_DEFAULT;
-    end else if (store) begin
-      case (word)
-        ADDR_CTRL:       cfg.enable <= pwdata[0];
-        ADDR_FRAME_SIZE: begin
-          cfg.width  <= new_width;
-          cfg.height <= new_height;
-        end
-        ADDR_FILTER: begin
-          cfg.omega <= pwdata[7:0];
-          cfg.t0    <= new_t0;
-        end
-        ADDR_ALPHA:      cfg.alpha <= new_alpha;
-        ADDR_EPS:        cfg.eps <= new_eps;
-        ADDR_RANGE0:     cfg.range_table[3:0] <= pwdata;
-        ADDR_RANGE1:     cfg.range_table[7:4] <= pwdata;
-        ADDR_RANGE2:     cfg.range_table[11:8] <= pwdata;
-        ADDR_RANGE3:     cfg.range_table[15:12] <= pwdata;
-        default:         ;
-      endcase
+      cfg.enable <= CFG_DEFAULT.enable;
+    end else if (store && word == ADDR_CTRL) begin
+      cfg.enable <= pwdata[0];
+    end
+  end
+
+  always_ff @(posedge pclk_register[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg.width  <= CFG_DEFAULT.width;
+      cfg.height <= CFG_DEFAULT.height;
+    end else begin
+      cfg.width  <= new_width;
+      cfg.height <= new_height;
+    end
+  end
+
+  always_ff @(posedge pclk_register[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg.omega <= CFG_DEFAULT.omega;
+      cfg.t0    <= CFG_DEFAULT.t0;
+    end else begin
+      cfg.omega <= pwdata[7:0];
+      cfg.t0    <= new_t0;
+    end
+  end
+
+  always_ff @(posedge pclk_register[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg.alpha <= CFG_DEFAULT.alpha;
+    end else begin
+      cfg.alpha <= new_alpha;
+    end
+  end
+
+  always_ff @(posedge pclk_register[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg.eps <= CFG_DEFAULT.eps;
+    end else begin
+      cfg.eps <= new_eps;
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_range
+    always_ff @(posedge pclk_register[4 + q] or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg.range_table[4*q +: 4] <= CFG_DEFAULT.range_table[4*q +: 4];
+      end else begin
+        cfg.range_table[4*q +: 4] <= pwdata;
+      end
     end
   end
 

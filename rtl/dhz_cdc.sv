@@ -17,6 +17,7 @@ module dhz_cdc
   // CLK SIDE
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  dhz_status_t status_live,       // errors carries event pulses
   output dhz_cfg_t    cfg_pending,
   output logic        cfg_fresh
@@ -116,12 +117,22 @@ module dhz_cdc
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (commit) begin
-      hold <= cfg_registers;
-    end else if (transfer_idle & defaults_due) begin
-      hold <= CFG_DEFAULT;
-    end
+  // The hold bank loads only on a commit or a reload of the defaults, so its
+  // clock is gated by those and its registers need no hold path.
+  logic load_hold;
+  logic pclk_hold;
+
+  assign load_hold = commit | (transfer_idle & defaults_due);
+
+  dhz_clock_gate u_gate_hold (
+    .clk         (pclk),
+    .enable      (load_hold),
+    .test_enable (test_enable),
+    .gclk        (pclk_hold)
+  );
+
+  always_ff @(posedge pclk_hold) begin
+    hold <= commit ? cfg_registers : CFG_DEFAULT;
   end
 
   // CLK SIDE: PENDING BANK
@@ -134,14 +145,31 @@ module dhz_cdc
       cfg_ack     <= 1'b0;
       clk_up      <= 1'b0;
       cfg_fresh   <= 1'b0;
-      cfg_pending <= CFG_DEFAULT;
     end else begin
       cfg_ack <= cfg_request_clk;
       clk_up  <= 1'b1;
       if (take) begin
-        cfg_fresh   <= 1'b1;
-        cfg_pending <= hold;
+        cfg_fresh <= 1'b1;
       end
+    end
+  end
+
+  // The pending bank loads only when a request is taken, so its clock is
+  // gated by the take itself and its registers need no hold path.
+  logic clk_pending;
+
+  dhz_clock_gate u_gate_pending (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gclk        (clk_pending)
+  );
+
+  always_ff @(posedge clk_pending or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pending <= CFG_DEFAULT;
+    end else begin
+      cfg_pending <= hold;
     end
   end
 
@@ -169,11 +197,20 @@ module dhz_cdc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      snapshot        <= status_live;
-      snapshot.errors <= errors_pending | status_live.errors;
-    end
+  // The snapshot loads only when it is sent, so its clock is gated by the
+  // send and its registers need no hold path.
+  logic clk_snapshot;
+
+  dhz_clock_gate u_gate_snapshot (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (test_enable),
+    .gclk        (clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot) begin
+    snapshot        <= status_live;
+    snapshot.errors <= errors_pending | status_live.errors;
   end
 
   // PCLK SIDE: STATUS REGISTERS

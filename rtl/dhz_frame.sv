@@ -4,6 +4,7 @@ module dhz_frame
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // PIXEL IN
   input  logic        vi_valid,
@@ -132,10 +133,21 @@ module dhz_frame
   end
 
   // ACTIVE BANK
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The bank loads only at a frame start, so its clock is gated by the start
+  // itself and its registers need no hold path.
+  logic clk_active;
+
+  dhz_clock_gate u_gate_active (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gclk        (clk_active)
+  );
+
+  always_ff @(posedge clk_active or negedge rst_n) begin
     if (!rst_n) begin
       cfg_active <= CFG_DEFAULT;
-    end else if (start) begin
+    end else begin
       cfg_active <= cfg_pending;
     end
   end

@@ -4,6 +4,7 @@ module dhz_grid_store
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // PREFETCH
   input  logic        pf_valid,
@@ -54,12 +55,30 @@ module dhz_grid_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer_row[buffer_in]  <= wr_row;
-      buffer_word[buffer_in] <= wr_word;
-      buffer_data[buffer_in] <= wr_data;
+  // A slot loads only on a push into it, so each slot has a clock gate of its
+  // own and its registers need no hold path.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic        clk_slot;
+    logic [5:0]  slot_row;
+    logic [5:0]  slot_word;
+    logic [63:0] slot_data;
+
+    dhz_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (push & (buffer_in == 1'(s))),
+      .test_enable (test_enable),
+      .gclk        (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      slot_row  <= wr_row;
+      slot_word <= wr_word;
+      slot_data <= wr_data;
     end
+
+    assign buffer_row[s]  = slot_row;
+    assign buffer_word[s] = slot_word;
+    assign buffer_data[s] = slot_data;
   end
 
   // ADDRESS

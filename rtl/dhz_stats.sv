@@ -4,6 +4,7 @@ module dhz_stats
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // LUMA STREAM (r2)
   input  logic        lu_valid,
@@ -178,10 +179,19 @@ module dhz_stats
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_go) begin
-      wdata <= merged;
-    end
+  // The write word loads only in the merge cycle, so its clock is gated by
+  // that cycle and its registers need no hold path.
+  logic clk_merge;
+
+  dhz_clock_gate u_gate_merge (
+    .clk         (clk),
+    .enable      (merge_go),
+    .test_enable (test_enable),
+    .gclk        (clk_merge)
+  );
+
+  always_ff @(posedge clk_merge) begin
+    wdata <= merged;
   end
 
   // ST PORT

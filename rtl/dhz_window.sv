@@ -4,6 +4,7 @@ module dhz_window #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // QUALIFIED PIXEL (s1)
   input  logic        px_valid,
@@ -186,19 +187,43 @@ module dhz_window #(
 
   // ENTRY WRITE
   // Words arrive in request order, row j first, so the low bit of the arrival
-  // count picks the row.
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < WORDS; w++) begin
-      if (pf_rvalid && fill_slot == WORD_BITS'(w)) begin
-        if (filled[0]) begin
-          row1_node[2*w]   <= pf_data[31:0];
-          row1_node[2*w+1] <= pf_data[63:32];
-        end else begin
-          row0_node[2*w]   <= pf_data[31:0];
-          row0_node[2*w+1] <= pf_data[63:32];
-        end
-      end
+  // count picks the row. Each word of each row loads only when it arrives, so
+  // it has a clock gate of its own and its registers need no hold path.
+  for (genvar w = 0; w < WORDS; w++) begin : g_entry
+    logic        arrive;
+    logic        clk_row0;
+    logic        clk_row1;
+    logic [63:0] word0;
+    logic [63:0] word1;
+
+    assign arrive = pf_rvalid & (fill_slot == WORD_BITS'(w));
+
+    dhz_clock_gate u_gate_row0 (
+      .clk         (clk),
+      .enable      (arrive & !filled[0]),
+      .test_enable (test_enable),
+      .gclk        (clk_row0)
+    );
+
+    dhz_clock_gate u_gate_row1 (
+      .clk         (clk),
+      .enable      (arrive & filled[0]),
+      .test_enable (test_enable),
+      .gclk        (clk_row1)
+    );
+
+    always_ff @(posedge clk_row0) begin
+      word0 <= pf_data;
     end
+
+    always_ff @(posedge clk_row1) begin
+      word1 <= pf_data;
+    end
+
+    assign row0_node[2*w]   = word0[31:0];
+    assign row0_node[2*w+1] = word0[63:32];
+    assign row1_node[2*w]   = word1[31:0];
+    assign row1_node[2*w+1] = word1[63:32];
   end
 
   // TAP READ

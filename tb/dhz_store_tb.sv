@@ -35,6 +35,9 @@ module dhz_store_tb;
   logic [5:0]  wr_word;
   logic [63:0] wr_data;
   logic        wr_ready;
+  logic        test_enable;
+
+  assign test_enable = 1'b0;
 
   dhz_grid_store dut (.*);
 

@@ -85,11 +85,10 @@ set property [odb::dbDoubleProperty_find $block synth_cell_area]
 if {$property eq "NULL"} {
   verdict "start utilization" 0 "the floorplan left no synth_cell_area"
 } else {
-  # The outline was fixed at the release 1.1 freeze (52.93%) and release 1.2
-  # keeps it, while its RTL adds about 4% of cell area. The bound is one
-  # point, and the figure over 53% stands in the pending list.
+  # The outline is fixed at the release 1.1 freeze. The starting utilization
+  # may not pass 53%, and may lie at most half a point below it.
   set utilization [expr {([$property getValue] + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-  verdict "start utilization" [near $utilization $target_utilization 0.010] \
+  verdict "start utilization" [expr {$utilization <= $target_utilization && $utilization >= $target_utilization - 0.005}] \
     [format "%.2f%% (cells %.0f um2 and macros %.0f um2 over the core)" [expr {100 * $utilization}] [$property getValue] $macro_area]
 }
 

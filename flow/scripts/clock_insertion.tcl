@@ -62,8 +62,67 @@ while {$pin ne ""} {
   set pin [clock_input $driver]
 }
 
-if {$worst > $limit} {
+set insertion_failed [expr {$worst > $limit}]
+if {$insertion_failed} {
   puts [format "FAIL clock insertion %.3f ns is over %.3f ns" $worst $limit]
+} else {
+  puts [format "PASS clock insertion %.3f ns is within %.3f ns" $worst $limit]
+}
+
+# SRAM LEADS
+# An SRAM's read takes 6.4 ns from its clock at the slow corner, so its clock
+# pin must lead its own capture registers: those whose D its A_DOUT drives,
+# directly or through buffers. The lead is the earliest capture register's
+# arrival less the SRAM's, and the read needs that lead less the worst setup
+# slack of the paths from A_DOUT. A lead below the need fails.
+proc capture_clock_pins {macro} {
+  set pins {}
+  set nets [get_nets -quiet -of_objects [get_pins -quiet [sta::escape_path_brackets $macro]/A_DOUT*]]
+  while {[llength $nets]} {
+    set next {}
+    foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set lib_cell [get_property $cell liberty_cell]
+      if {[get_property $load lib_pin_name] eq "D" && [get_property $lib_cell is_register]} {
+        lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      } elseif {[get_property $lib_cell is_buffer]} {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+set lead_failures 0
+puts [format "\n%-28s %8s %8s %8s %8s %8s" SRAM clock capture lead slack need]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getName]
+  set clock [late_arrival [get_pins [sta::escape_path_brackets $macro]/A_CLK] $corner]
+  set captures [lmap pin [capture_clock_pins $macro] {late_arrival $pin $corner}]
+  set paths [find_timing_paths -path_delay max -from [get_pins [sta::escape_path_brackets $macro]/A_DOUT*] -group_path_count 1]
+  if {$clock eq "" || ![llength $captures] || ![llength $paths]} {
+    puts "FAIL $macro: no clock arrival, capture register or read path"
+    incr lead_failures
+    continue
+  }
+  set capture [tcl::mathfunc::min {*}$captures]
+  set lead [expr {$capture - $clock}]
+  set slack [get_property [lindex $paths 0] slack]
+  set need [expr {$lead - $slack}]
+  puts [format "%-28s %8.3f %8.3f %8.3f %8.3f %8.3f %s" $macro $clock $capture $lead $slack $need \
+    [expr {$lead >= $need ? "" : "FAIL lead below the read's need"}]]
+  if {$lead < $need} {
+    incr lead_failures
+  }
+}
+if {$lead_failures} {
+  puts "FAIL $lead_failures SRAM leads below what their reads need"
+} else {
+  puts "PASS every SRAM's clock leads its capture registers by what its read needs"
+}
+if {$insertion_failed || $lead_failures} {
   exit 1
 }
-puts [format "PASS clock insertion %.3f ns is within %.3f ns" $worst $limit]
+

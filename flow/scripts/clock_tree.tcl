@@ -91,11 +91,11 @@ foreach iterm [$clk_net getITerms] {
 }
 puts "clk: [llength $north_flops] flops north of the band, [llength $band_flops] in and below it, [llength $srams] SRAMs, gates [dict keys $gates]"
 
-# SOUTH CHANNELS
-# The capture registers of the south outer macros sit in the channel above
-# their pins. A tree buffer in the band reaches them only round a macro, so
-# each channel gets roots of its own, one for each clock net that its
-# registers are on, and these registers leave the band trees.
+# SRAM CAPTURE REGISTERS
+# The registers that an SRAM's A_DOUT drives sit at its pins. Each SRAM's
+# capture registers leave the band trees for a root of their own, so that
+# the SRAM's clock can lead exactly these registers by what its read needs
+# (SRAM LEADS below).
 proc is_buffer {master} {
   set cells [get_lib_cells -quiet */[$master getName]]
   return [expr {[llength $cells] && [[lindex $cells 0] is_buffer]}]
@@ -124,39 +124,27 @@ proc capture_clock_pins {macro} {
   return [lsort -unique $pins]
 }
 
-set core_bottom [[$block getCoreArea] yMin]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-set channel_pins {}
-foreach outer $macros {
-  set box [$outer getBBox]
-  if {[$outer getOrient] ne "MX" || [$box yMin] != $core_bottom} continue
-  set top [$die yMax]
-  foreach inner $macros {
-    set across [$inner getBBox]
-    if {$inner ne $outer && [$across yMin] >= [$box yMax]
-        && [$across xMin] < [$box xMax] && [$across xMax] > [$box xMin]} {
-      set top [expr {min($top, [$across yMin])}]
-    }
-  }
-  set side [expr {[um [$box xMin]] + [um [$box xMax]] < 2 * $middle ? "west" : "east"}]
-  foreach pin [capture_clock_pins $outer] {
-    lassign [$pin getAvgXY] found x y
-    if {$y < [$box yMax] || $y > $top} continue
-    dict lappend channel_pins [[$pin getNet] getName] [list $side $pin]
-  }
+set capture_pins [dict create]
+foreach macro $macros {
+  dict set capture_pins [$macro getName] [capture_clock_pins $macro]
 }
-set channel_sinks [lmap entry [concat {*}[dict values $channel_pins]] {lindex $entry 1}]
-set band_flops [lmap iterm $band_flops {
-  if {$iterm in $channel_sinks} continue
+set capture_sinks [concat {*}[dict values $capture_pins]]
+set north_flops [lmap iterm $north_flops {
+  if {$iterm in $capture_sinks} continue
   set iterm
 }]
-dict for {net entries} $channel_pins {
-  puts "$net: [llength $entries] capture registers in the south channels"
+set band_flops [lmap iterm $band_flops {
+  if {$iterm in $capture_sinks} continue
+  set iterm
+}]
+dict for {name pins} $capture_pins {
+  puts "$name: [llength $pins] capture registers"
 }
 
 # A feed runs from its source down the gap, then along the row of its root,
@@ -211,19 +199,20 @@ proc clock_root {name input from_x from_y sinks} {
   return $root
 }
 
-proc channel_roots {label input from_x from_y} {
-  set roots {}
-  if {![dict exists $::channel_pins $label]} {
-    return $roots
+# The capture registers of one SRAM that are on one clock net get a root of
+# their own, fed from the same point as the SRAM's root.
+proc capture_root {label macro input from_x from_y} {
+  set sinks {}
+  foreach pin [dict get $::capture_pins [$macro getName]] {
+    if {[$pin getNet] eq $::capture_net($label)} {
+      lappend sinks $pin
+    }
   }
-  set sides [dict create]
-  foreach entry [dict get $::channel_pins $label] {
-    dict lappend sides {*}$entry
+  if {![llength $sinks]} {
+    return {}
   }
-  dict for {side sinks} $sides {
-    lappend roots [clock_root ${label}_south_${side}_root $input $from_x $from_y $sinks]
-  }
-  return $roots
+  set name ${label}_capture_[string range [lindex [split [$macro getName] .] end-1] 2 end]
+  return [list [clock_root ${name}_root $input $from_x $from_y $sinks]]
 }
 
 # Each SRAM clock pin gets a root of its own just outside the macro's halo,
@@ -251,32 +240,50 @@ set trunk_band [clock_buffer clk_trunk_band sg13g2_buf_16 $trunk_x $band_entry $
 
 set north [clock_root clk_north_root $trunk_channel $trunk_x $channel_middle $north_flops]
 set free [clock_root clk_free_root $trunk_band $trunk_x $band_entry $band_flops]
-set register_roots [concat [list $north $free] [channel_roots clk $trunk_band $trunk_x $band_entry]]
+set register_roots [list $north $free]
+
+# Capture roots on clk: those at the north rows' pins take the channel
+# repeater, the others the band entry.
+set capture_net(clk) $clk_net
+set capture_roots [dict create]
+foreach macro $macros {
+  set pins [dict get $capture_pins [$macro getName]]
+  if {![llength $pins]} continue
+  lassign [sink_centre $pins] x y
+  if {$y > $channel_bottom} {
+    set roots [capture_root clk $macro $trunk_channel $trunk_x $channel_middle]
+  } else {
+    set roots [capture_root clk $macro $trunk_band $trunk_x $band_entry]
+  }
+  dict lappend capture_roots [$macro getName] {*}$roots
+}
 
 # EARLY SRAM CLOCK
 # The SRAM clock pins branch off the trunk ahead of every balanced tree, the
 # north rows from the channel repeater and the others from the band entry,
-# so each macro is clocked about 1 ns before the registers that drive its
-# inputs (SRAM BALANCE below). This meets the macros' long input hold without
-# delay cells.
-set sram_roots {}
+# so each macro is clocked ahead of the registers that drive its inputs and
+# of its own capture registers (SRAM LEADS below). This meets the macros'
+# long input hold and their 6.4 ns read without delay cells.
+set sram_roots [dict create]
 foreach pin $srams {
   lassign [$pin getAvgXY] found x y
   if {[um $y] > $channel_bottom} {
-    lappend sram_roots [sram_root clk $pin $trunk_channel $trunk_x $channel_middle]
+    dict set sram_roots [[$pin getInst] getName] [sram_root clk $pin $trunk_channel $trunk_x $channel_middle]
   } else {
-    lappend sram_roots [sram_root clk $pin $trunk_band $trunk_x $band_entry]
+    dict set sram_roots [[$pin getInst] getName] [sram_root clk $pin $trunk_band $trunk_x $band_entry]
   }
 }
 
 # CLOCK GATES
-# Both gates take the trunk directly, so no gate sits inside a balanced tree.
-# A strong buffer beside each gate drives the feeds of its roots, and those
-# of the SRAMs behind it (RB0, RB1).
-set offset -24.0
+# Every gate takes the trunk directly, so no gate sits inside a balanced
+# tree or behind another gate. They stand in a row at the band entry, on
+# both sides of the trunk, in name order. A strong buffer beside each gate
+# drives the feeds of its roots, and those of the SRAMs behind it (RB0, RB1).
+set slot 0
 foreach name [lsort [dict keys $gates]] {
   set gate [dict get $gates $name]
-  set gate_x [expr {$trunk_x + $offset}]
+  set side [expr {$slot % 2 ? 1 : -1}]
+  set gate_x [expr {$trunk_x + $side * 24.0 * ($slot / 2 + 1)}]
   set gate_y [expr {$band_entry - 8.0}]
   $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
   $gate setPlacementStatus PLACED
@@ -285,11 +292,12 @@ foreach name [lsort [dict keys $gates]] {
 
   set gated [[$gate findITerm GCLK] getNet]
   $gated setSigType CLOCK
-  set label [$gated getName]
+  set label clk_[regsub -all {[^A-Za-z0-9]+} [regsub {^clk_} [$gated getName] {}] _]
+  set capture_net($label) $gated
   set gated_flops {}
   set gated_srams {}
   foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal] || $iterm in $channel_sinks} continue
+    if {![$iterm isInputSignal] || $iterm in $capture_sinks} continue
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend gated_srams $iterm
     } else {
@@ -298,14 +306,32 @@ foreach name [lsort [dict keys $gates]] {
   }
   set drive_y [expr {$gate_y - 8.0}]
   set drive [clock_buffer ${label}_drive sg13g2_buf_16 $gate_x $drive_y $gated]
-  lappend register_roots [clock_root ${label}_root $drive $gate_x $drive_y $gated_flops]
-  lappend register_roots {*}[channel_roots $label $drive $gate_x $drive_y]
-  foreach pin $gated_srams {
-    lappend sram_roots [sram_root $label $pin $drive $gate_x $drive_y]
+  if {[llength $gated_flops]} {
+    lappend register_roots [clock_root ${label}_root $drive $gate_x $drive_y $gated_flops]
   }
-  puts "$name: [llength $gated_flops] flops, [llength $gated_srams] SRAMs"
-  set offset [expr {$offset - 24.0}]
+  foreach macro $macros {
+    dict lappend capture_roots [$macro getName] {*}[capture_root $label $macro $drive $gate_x $drive_y]
+  }
+  foreach pin $gated_srams {
+    dict set sram_roots [[$pin getInst] getName] [sram_root $label $pin $drive $gate_x $drive_y]
+  }
+  puts "$name: [llength $gated_flops] flops, [llength $gated_srams] SRAMs, label $label"
+  incr slot
 }
+
+set register_roots [concat $register_roots {*}[dict values $capture_roots]]
+
+# GATES ON PCLK
+# A gated pclk net gets a tree of its own below the pclk tree.
+set pclk_gated {}
+foreach iterm [[$block findNet pclk] getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    lappend pclk_gated [$gated getName]
+  }
+}
+puts "gated pclk nets: $pclk_gated"
 
 foreach net [list $clk_net $trunk_top $trunk_channel $trunk_band] {
   $net setSigType CLOCK
@@ -322,7 +348,7 @@ foreach inst [$block getInsts] {
   }
 }
 set branches [lmap net $register_roots {$net getName}]
-clock_tree_synthesis -clk_nets [concat $branches pclk] \
+clock_tree_synthesis -clk_nets [concat $branches pclk $pclk_gated] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
@@ -401,27 +427,92 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 
-# SRAM BALANCE
-# Each SRAM root gets buffers ahead of it until its clock pin leads the
-# register branches by the early margin. A macro behind a gate that arrives
-# later than that keeps its feed as it is.
+# SRAM LEADS
+# An SRAM's read takes 6.4 ns from its clock at the slow corner, so its
+# clock pin must lead its own capture registers by what the read needs, and
+# lead the registers that drive its inputs by about 1 ns for the macro's long
+# input hold. Each SRAM is first delayed by whole buffers while it keeps both
+# leads: over 1 ns ahead of the register branches, and its read over the
+# margin. A read still under the margin then delays the SRAM's capture roots
+# instead, so no capture register needs a skew buffer later. The margin
+# covers what routing costs a read after this placement estimate.
 set early 1.0
-set branches [clock_branches slow]
-set target [tcl::mathfunc::max {*}[lmap root $register_roots {mean_arrival [dict get $branches $root]}]]
-foreach root [lmap net $sram_roots {driver_name $net}] {
-  set arrival [mean_arrival [dict get $branches $root]]
-  set count [expr {max(0, int(($target - $early - $arrival) / $step + 0.5))}]
-  puts [format "%-22s %.3f ns, %.3f ns ahead of the registers, %d delay buffers" $root $arrival \
-    [expr {$target - $arrival}] $count]
-  set input [[$block findInst $root] findITerm A]
+set read_margin 0.3
+set register_names [lmap net $register_roots {driver_name $net}]
+set capture_names [dict create]
+dict for {macro nets} $capture_roots {
+  dict set capture_names $macro [lmap net $nets {driver_name $net}]
+}
+set macro_names [dict keys $sram_roots]
+set sram_names [dict create]
+dict for {macro net} $sram_roots {
+  dict set sram_names $macro [driver_name $net]
+}
+
+proc read_slack {macro} {
+  set pins [get_pins -quiet [sta::escape_path_brackets $macro]/A_DOUT*]
+  if {![llength $pins]} {
+    return ""
+  }
+  set paths [find_timing_paths -path_delay max -from $pins -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc delay_root {root count tag} {
+  set input [[[ord::get_db_block] findInst $root] findITerm A]
   for {set index 0} {$index < $count} {incr index} {
     lassign [$input getAvgXY] found x y
-    set delay [clock_buffer ${root}_delay_$index sg13g2_buf_4 [um $x] [um $y] [$input getNet]]
+    set delay [clock_buffer ${root}_${tag}_$index sg13g2_buf_4 [um $x] [um $y] [$input getNet]]
     $input disconnect
     $input connect $delay
   }
 }
+
+set sram_delays [dict create]
+set capture_delays [dict create]
+set branches [clock_branches slow]
+set target [tcl::mathfunc::max {*}[lmap root $register_names {mean_arrival [dict get $branches $root]}]]
+foreach macro $macro_names {
+  set root [dict get $sram_names $macro]
+  set arrival [mean_arrival [dict get $branches $root]]
+  set slack [read_slack $macro]
+  if {$slack eq ""} {
+    puts "$macro: no read path"
+    set slack $read_margin
+  }
+  set room [expr {min($target - $arrival - $early, $slack - $read_margin)}]
+  set count [expr {max(0, int(floor($room / $step)))}]
+  delay_root $root $count delay
+  dict set sram_delays $macro $count
+}
 estimate_parasitics -placement
+
+foreach macro $macro_names {
+  set slack [read_slack $macro]
+  if {$slack eq "" || $slack >= $read_margin || ![dict exists $capture_names $macro]} continue
+  set count [expr {int(ceil(($read_margin - $slack) / $step))}]
+  foreach root [dict get $capture_names $macro] {
+    delay_root $root $count capture
+  }
+  dict set capture_delays $macro $count
+}
+estimate_parasitics -placement
+
+set branches [clock_branches slow]
+foreach macro $macro_names {
+  set arrival [mean_arrival [dict get $branches [dict get $sram_names $macro]]]
+  set captures {}
+  foreach root [expr {[dict exists $capture_names $macro] ? [dict get $capture_names $macro] : {}}] {
+    lappend captures {*}[lmap sink [dict get $branches $root] {lindex $sink 0}]
+  }
+  set lead [expr {[llength $captures] ? [format %.3f [expr {[tcl::mathfunc::min {*}$captures] - $arrival}]] : "none"}]
+  puts [format "%-28s clock %.3f ns, %.3f ns ahead of the registers, lead over its capture registers %s ns, read slack %.3f ns, %d delay buffers, %d on its capture roots" \
+    $macro $arrival [expr {$target - $arrival}] $lead [read_slack $macro] [dict get $sram_delays $macro] \
+    [expr {[dict exists $capture_delays $macro] ? [dict get $capture_delays $macro] : 0}]]
+}
 
 detailed_placement
 check_placement

@@ -73,12 +73,14 @@ global_route -start_incremental
 
 # SRAM READ CAPTURE
 # A read is set by the macro's 6.4 ns clock to output, which sizing cannot
-# shorten. A capture register whose D an A_DOUT pin drives and that misses
-# the setup margin gets one clock buffer in front of its clock pin, so that it
-# captures about 0.1 ns later, if its own launched paths have over 1 ns to
-# spare, its D holds by over 0.5 ns and its clock arrives before 2.5 ns at the
-# slow corner, which keeps it under the 2.7 ns insertion cap. No other
-# register is skewed.
+# shorten. The clock tree gives each SRAM the lead over its own capture
+# registers that its read needs, so this step is expected to skew none, and
+# the record gives the count. Should a routed read still miss the setup
+# margin, its capture register gets one clock buffer in front of its clock
+# pin, so that it captures about 0.1 ns later, if its own launched paths have
+# over 1 ns to spare, its D holds by over 0.5 ns and its clock arrives before
+# 2.5 ns at the slow corner, which keeps it under the 2.7 ns insertion cap.
+# No other register is skewed.
 set skew_cell sg13g2_buf_2
 set skew_index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clk_skew_*]]
 set candidates {}
