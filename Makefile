@@ -185,6 +185,15 @@ unit-cells:
 cell-count:
 	COUNT_DB=$(COUNT_DB) $(OPENROAD) flow/scripts/cell_count.tcl
 
+# Synthesized area by cell class (the flow's netlist) and by unit (the same
+# settings with the hierarchy kept).
+.PHONY: area-tables
+area-tables: synth
+	$(ORFS) WORK_HOME=$(abspath $(BUILD))/unit-area SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	  $(abspath $(BUILD))/unit-area/results/ihp-sg13g2/dhz/base/1_2_yosys.v > $(LOGS)/unit_area.log
+	python3 flow/scripts/area_tables.py $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BUILD)/1_synth.v \
+	  $(abspath $(BUILD))/unit-area/reports/ihp-sg13g2/dhz/base/synth_stat.txt | tee $(BUILD)/reports/area_tables.txt
+
 # OWN CHECKS
 # Shift simulation through every scan chain. SCAN_DB names another database,
 # and SCAN_BREAK=K cuts chain K in the netlist to see the check fail.

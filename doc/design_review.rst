@@ -463,3 +463,102 @@ The reviewer also worked these cases, which did not fail:
   33 mA limit.
 * The limits of the two grades differ only in the functional period of
   ``clk``.
+
+Review of the area and power recovery
+-------------------------------------
+
+Release 1.3 recovers at 150 MHz the area and power that the grade added, on
+the outline, pins and macros of release 1.2. A1 to A7 come from the review
+of the plan's section on release 1.3, before any design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The utilization target alone can be met without recovering area. The
+       612,579 um2 ceiling is on the synthesized netlist, and rel-9 adds
+       10,913 cells after synthesis, so a netlist mapped smaller and slower
+       passes 53.00% while placement repair puts the area back. A check
+       bounded at half a point round 53% also passes 53.49%, 14,800 um2
+       short of the cut.
+     - serious
+     - The floorplan check fails above 53.00% and more than half a point
+       below it (it fails on rel-9's placement at 53.77%), and the routed
+       layout's standard-cell area must fall by at least 23,100 um2 from
+       rel-9's 864,928 um2 as well.
+     - floorplan check on the release 1.3 placement, and the sign-off figure
+       ``cell_area_um2`` against rel-9 (record area-1 and the release run)
+   * - A2
+     - New clock gates can break the 2.7 ns insertion cap. A gate adds about
+       0.45 ns; on a sink at rel-9's 2.285 ns, or behind a band gate, it
+       reaches 2.74 ns or more.
+     - serious
+     - Every new gate sits in the row at the band entry beside the two
+       existing gates, takes the trunk directly, and gets its own drive
+       buffer and root, so its registers arrive with the other register
+       branches. No gate sits behind another, and the registers of the grid
+       and pixel datapaths keep their hold paths.
+     - insertion script on the release 1.3 layout
+   * - A3
+     - Removing the ECO skew reopens the SRAM read unless the lead is
+       stated. Balanced with no lead, a 512x64 read has 0.44 - 1.0 = -0.56 ns
+       of wire at 150 MHz; with GS4's 0.72 ns lead and no skew buffers its
+       read has 0.16 ns less than it needs, the shortfall that took 453
+       buffers in rel-9.
+     - serious
+     - Each SRAM's capture registers have a root of their own, and the tree
+       script sets each SRAM's lead over them from its read's slack (plan,
+       section SRAM leads). The insertion script reports each SRAM's lead
+       and the lead its read needs, and fails below it (it fails on rel-9's
+       detailed-route database, record leads-1). The buffers that build the
+       leads are clock-network cells and count in the power figure.
+     - insertion script's lead table, and the ECO stage's count of skewed
+       capture registers, in the release run
+   * - A4
+     - Spare cells conflict with the requirements, which say that every
+       cell serves the function. About 550 spares would take 4,000 to
+       7,500 um2 outside the utilization count, and spare flops sit outside
+       the scan chains and either load the tree or stay unclocked.
+     - serious
+     - Release 1.3 has no spare cells, as no earlier release had.
+     - none needed
+   * - A5
+     - Booth encoding's loss needs a stage to land in: booth-1 lost 0.3 ns on
+       a multiply in one stage, and at rel-9's +0.047 ns that stage would
+       fail by about 0.25 ns.
+     - minor
+     - Booth encoding goes only where a stage has that slack. On the release
+       1.2 RTL, whose wide multiplies are already split into byte products,
+       Booth mapping of every multiply saved only about 7,400 um2 at
+       synthesis (record area-1), so release 1.3 takes its cut from clock
+       gates instead and keeps the multiplies as they are.
+     - record area-1
+   * - A6
+     - The power goal was rounded the kind way and its database not named:
+       70.51 x 0.9 = 63.459 mW, so 63.5 mW allows a 9.94% cut, and a figure
+       from a placed database without the final tree would show a clock
+       saving that is not real.
+     - minor
+     - The goal is at most 63.45 mW, measured as rel-9 measured it: the
+       sign-off power figure of ``dhz150`` on the routed database after the
+       ECO, with extracted parasitics, the same workload and the same
+       activity source.
+     - sign-off power figure of ``dhz150`` with the breakdown before and
+       after (``flow/scripts/power_units.py``)
+   * - A7
+     - The cut was limited to the cells of the 150 MHz split, which added
+       about 23,100 um2, the whole cut, so the split would have had to cost
+       nothing net.
+     - minor
+     - The cut may come from any unit, and it is chosen from the area of
+       each unit and cell class (``make area-tables``): flops are 43% of the
+       synthesized area, and the hold paths of 1,575 rarely loaded register
+       bits in the configuration, window, store, statistics and APB units
+       go.
+     - record area-1

@@ -206,7 +206,9 @@ returns the same way. Only the request and acknowledge bits go through
 ``dhz_sync``. The banks are sampled after the synchronized request arrives, so
 their paths are bounded by a maximum delay rather than timed as synchronous.
 
-Two clock gates are placed where the trunk enters the logic band.
+The clock gates stand in a row where the trunk enters the logic band, each
+taking the trunk directly, so that no gate sits inside a balanced tree or
+behind another gate. Two stop whole datapaths while they idle:
 
 ================ ==================================== ==========================================
 Gate             Clocks                               Enable
@@ -221,6 +223,33 @@ before the flops that launch their enables (0.5 ns against 2.2 ns in the budget
 below), so the enable path loses that much of its cycle. At 150 MHz it keeps
 6.666 - 1.7 - 0.25 - 0.45 (clock to output) - 0.2 (setup) = 4.07 ns, about
 3.9 ns after the derate, which is ample for one OR gate.
+
+Since release 1.3 the registers that load rarely have gates of their own in
+place of a hold path: each register loads on every edge of its gated clock,
+and the gate's enable is the load condition that was the register's enable.
+A hold path costs a multiplexer or its equal in gates at every bit (about
+27 um2 at synthesis), and the register's clock pin and its part of the tree
+toggle in every cycle whether it loads or not.
+
+======================================= ======= ======= ====================================
+Registers                               Bits    Gates   Enable
+======================================= ======= ======= ====================================
+active configuration bank (frame)       195     1       frame start
+pending configuration bank (``clk``)    195     1       request taken
+status snapshot (``clk``)               68      1       snapshot sent
+window entries, two rows of four words  512     8       word arrives for that row and slot
+grid store write buffer, two slots      152     2       push into that slot
+statistics write word                   64      1       merge cycle
+hold configuration bank (``pclk``)      195     1       commit or defaults reload
+APB configuration registers (``pclk``)  194     8       write of that register
+======================================= ======= ======= ====================================
+
+The ``clk`` gates join the row at the band entry, and each gets a drive
+buffer and a root of its own like the two above, so that its registers
+arrive with the other register branches. The ``pclk`` gates are sinks of the
+``pclk`` tree, each with a tree of its own below it. A gate on a register of
+the grid or pixel datapath would sit behind ``u_gate_grid`` or ``u_gate_pix``
+and pass the 2.7 ns insertion cap, so those registers keep their hold paths.
 
 In functional mode the grid clock is stopped from the frame start until node
 row 0 completes, and from the light update at the end of the flush until the
@@ -564,14 +593,15 @@ A tree wire that must detour round a macro can break the 150 ps limit at
 the typical corner. In release 1.1 the capture registers of the two south
 channels were fed from tree buffers in the band, and one of GS4's saw 237 ps
 of clock slew after routing (sign-off run rc3 on route-3) until the ECO stage
-moved it to another leaf buffer. For release 1.2 each south channel has a
-root of its own, as the north channel has. The capture registers of RB0 (17,
-on the grid gate) take ``clk_grid_south_west_root``, fed from the gate's
-drive buffer, and those of GS4 (64, ungated) take ``clk_south_east_root``,
-fed from the band entry. Both are balanced with the other register roots.
-On the grade-1 placement the worst register clock pin went from 460 ps to
-110 ps at the slow corner after global route.
-
+moved it to another leaf buffer. Release 1.2 gave each south channel a root
+of its own. Since release 1.3 the capture registers of every SRAM, those
+whose D its ``A_DOUT`` drives directly or through buffers, take a root of
+their own beside them (``clk_capture_gs4_root``, ``clk_grid_capture_rb0_root``),
+fed from the same point as the SRAM's own root: the channel repeater for
+those at the north outer row's pins, the band entry for the other ungated
+ones, and the gate's drive buffer for those behind a gate. The capture
+roots are balanced with the other register roots first (section SRAM leads
+below).
 The tree builder moves the driver of each root net it is given onto the
 centre of the root's sinks, and clones it where the sinks spread. In
 release 1.1 that left the trunk, the free branch and the grid gate's drive
@@ -582,10 +612,42 @@ at the centre of its sinks and held fixed while the tree is built, and the
 route from each source to its root gets ``sg13g2_buf_16`` repeaters
 (``*_feed_N``) at equal spacing of at most 340 um, 0.85 of the tree's
 400 um. No repair buffer is left on a hand-built net. Each SRAM clock pin
-has its own root beside the pin, with ``sg13g2_buf_4`` delay buffers ahead
-of it until it leads the register target by 1.0 ns. RB0 and RB1 sit 1.3 to
-1.6 mm from the grid gate and lead by only 0.38 and 0.51 ns, which hold
-repair makes up on their inputs.
+has its own root beside the pin (section SRAM leads).
+
+SRAM leads
+~~~~~~~~~~
+
+An SRAM's read takes 6.4 ns from its clock pin at the slow corner, so the
+pin must lead the macro's own capture registers by about 1 ns at 150 MHz,
+and it must lead the registers that drive its inputs by about 1 ns for the
+macro's input hold (section SRAM hold). In release 1.2 the SRAM roots were
+balanced against the mean arrival of all register branches, and the capture
+registers sat in the large band and north trees. Those arrived earlier than
+the mean, so after routing GS4 led its capture registers by only 0.72 ns and
+every grid-store macro's read was short by up to 0.11 ns; the ECO stage then
+put 453 clock buffers in front of 273 capture registers (run rel-9).
+
+Since release 1.3 the clock-tree script sets each SRAM's lead over its own
+capture registers from the read's timing, at the slow corner on the placed
+tree:
+
+1. The SRAM root is delayed by whole ``sg13g2_buf_4`` steps (0.14 ns) as
+   long as it still leads the register branches by 1.0 ns and its read keeps
+   a margin of 0.3 ns, which covers what routing costs a read after the
+   placement estimate.
+2. A read still under that margin delays the SRAM's capture roots instead,
+   by as many steps as it lacks.
+
+So the lead is built in the tree, and the ECO stage is expected to skew no
+capture register (it keeps the step as a guard and the record gives its
+count). The insertion script reports each SRAM's clock arrival, the earliest
+arrival of its capture registers, the lead between them, the worst setup
+slack of its read and the lead that the read needs (the lead less that
+slack), and fails if a lead is below its need. On rel-9's detailed-route
+database, before the ECO's skew buffers, it fails on the grid-store macros
+(record leads-1). RB0 and RB1 sit 1.3 to 1.6 mm from the grid gate and lead
+the register branches by less than 1.0 ns, which hold repair makes up on
+their inputs.
 
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,8 @@ build divider $RTL_DIR/dhz_divider.sv tb/dhz_divider_tb.sv
 build store -Wno-MULTIDRIVEN +define+FUNCTIONAL \
   $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $RTL_DIR/dhz_pkg.sv $RTL_DIR/dhz_sram_512x64.sv $RTL_DIR/dhz_grid_store.sv tb/dhz_store_tb.sv
+  -v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $RTL_DIR/dhz_pkg.sv $RTL_DIR/dhz_sram_512x64.sv $RTL_DIR/dhz_clock_gate.sv $RTL_DIR/dhz_grid_store.sv tb/dhz_store_tb.sv
 
 # PLAY
 status=0

@@ -77,15 +77,15 @@ if {$insertion_failed} {
 # slack of the paths from A_DOUT. A lead below the need fails.
 proc capture_clock_pins {macro} {
   set pins {}
-  set nets [get_nets -quiet -of_objects [get_pins -quiet [sta::escape_path_brackets $macro]/A_DOUT*]]
+  set nets [get_nets -quiet -of_objects [get_pins -quiet $macro/A_DOUT*]]
   while {[llength $nets]} {
     set next {}
     foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
-      set lib_cell [get_property $cell liberty_cell]
-      if {[get_property $load lib_pin_name] eq "D" && [get_property $lib_cell is_register]} {
-        lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-      } elseif {[get_property $lib_cell is_buffer]} {
+      set clock_pins [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+      if {[get_property $load lib_pin_name] eq "D" && [llength $clock_pins]} {
+        lappend pins {*}$clock_pins
+      } elseif {[[get_property $cell liberty_cell] is_buffer]} {
         lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
       }
     }
@@ -99,9 +99,9 @@ puts [format "\n%-28s %8s %8s %8s %8s %8s" SRAM clock capture lead slack need]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set macro [$inst getName]
-  set clock [late_arrival [get_pins [sta::escape_path_brackets $macro]/A_CLK] $corner]
+  set clock [late_arrival [get_pins $macro/A_CLK] $corner]
   set captures [lmap pin [capture_clock_pins $macro] {late_arrival $pin $corner}]
-  set paths [find_timing_paths -path_delay max -from [get_pins [sta::escape_path_brackets $macro]/A_DOUT*] -group_path_count 1]
+  set paths [find_timing_paths -path_delay max -from [get_pins $macro/A_DOUT*] -group_path_count 1]
   if {$clock eq "" || ![llength $captures] || ![llength $paths]} {
     puts "FAIL $macro: no clock arrival, capture register or read path"
     incr lead_failures

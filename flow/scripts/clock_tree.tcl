@@ -328,6 +328,8 @@ foreach iterm [[$block findNet pclk] getITerms] {
   if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
     set gated [[[$iterm getInst] findITerm GCLK] getNet]
     $gated setSigType CLOCK
+    # The tree builder cannot find a net whose name holds brackets.
+    $gated rename pclk_[regsub -all {[^A-Za-z0-9]+} [regsub {^pclk_} [$gated getName] {}] _]
     lappend pclk_gated [$gated getName]
   }
 }
@@ -438,7 +440,7 @@ for {set round 0} {$round < 2} {incr round} {
 # covers what routing costs a read after this placement estimate.
 set early 1.0
 set read_margin 0.3
-set register_names [lmap net $register_roots {driver_name $net}]
+set register_names $register_roots                 ;# names since BRANCH BALANCE
 set capture_names [dict create]
 dict for {macro nets} $capture_roots {
   dict set capture_names $macro [lmap net $nets {driver_name $net}]
@@ -450,7 +452,7 @@ dict for {macro net} $sram_roots {
 }
 
 proc read_slack {macro} {
-  set pins [get_pins -quiet [sta::escape_path_brackets $macro]/A_DOUT*]
+  set pins [get_pins -quiet $macro/A_DOUT*]
   if {![llength $pins]} {
     return ""
   }
