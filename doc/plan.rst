@@ -246,7 +246,18 @@ APB configuration registers (``pclk``)  194     8       write of that register
 
 The ``clk`` gates join the row at the band entry, and each gets a drive
 buffer and a root of its own like the two above, so that its registers
-arrive with the other register branches. The ``pclk`` gates are sinks of the
+arrive with the other register branches. These gates take the trunk
+through a row buffer on each side (``clk_gate_row_west``,
+``clk_gate_row_east``), and the free branch's feed takes the west one, so
+that the band entry drives eight loads: the two datapath gates, whose large
+trees are the latest branches, the two rows and the feeds of GS2, GS3, GS4
+and ST. With every gate directly on the band entry, its 25 loads were split
+into four groups, which made GS4's clock 0.15 ns later, and its capture
+registers, which must follow it by the read's lead, reached 2.76 ns at the
+clock-tree stage (record trial-13). The branch balance also now adds only
+whole delay buffers that keep a branch at or below the latest mean, since
+rounding to the nearest buffer let each round raise the target by up to a
+buffer's delay. The ``pclk`` gates are sinks of the
 ``pclk`` tree, each with a tree of its own below it. A gate on a register of
 the grid or pixel datapath would sit behind ``u_gate_grid`` or ``u_gate_pix``
 and pass the 2.7 ns insertion cap, so those registers keep their hold paths.
@@ -597,11 +608,9 @@ moved it to another leaf buffer. Release 1.2 gave each south channel a root
 of its own. Since release 1.3 the capture registers of every SRAM, those
 whose D its ``A_DOUT`` drives directly or through buffers, take a root of
 their own beside them (``clk_capture_gs4_root``, ``clk_grid_capture_rb0_root``),
-fed from the same point as the SRAM's own root: the channel repeater for
-those at the north outer row's pins, the band entry for the other ungated
-ones, and the gate's drive buffer for those behind a gate. The capture
-roots are balanced with the other register roots first (section SRAM leads
-below).
+fed from the end of the SRAM's own feed, so that each macro takes one load
+on the trunk. The capture roots are balanced with the other register roots
+first (section SRAM leads below).
 The tree builder moves the driver of each root net it is given onto the
 centre of the root's sinks, and clones it where the sinks spread. In
 release 1.1 that left the trunk, the free branch and the grid gate's drive

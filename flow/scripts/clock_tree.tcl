@@ -211,6 +211,13 @@ proc capture_root {label macro input from_x from_y} {
   if {![llength $sinks]} {
     return {}
   }
+  # Where the SRAM's own feed on this clock net exists, the capture root
+  # shares it, so each macro takes one load on the trunk and no split buffer
+  # stands between the trunk and the SRAM.
+  set key [list $label [$macro getName]]
+  if {[dict exists $::macro_feeds $key]} {
+    lassign [dict get $::macro_feeds $key] input from_x from_y
+  }
   set name ${label}_capture_[string range [lindex [split [$macro getName] .] end-1] 2 end]
   return [list [clock_root ${name}_root $input $from_x $from_y $sinks]]
 }
@@ -225,10 +232,12 @@ proc sram_root {label pin input from_x from_y} {
   set outward [expr {$y - [$box yMin] < [$box yMax] - $y ? -1 : 1}]
   set root_y [expr {[um $y] + $outward * ($::env(MACRO_HALO_UM) + 4.0)}]
   set feed [clock_feed $name $input $from_x $from_y [um $x] $root_y]
+  dict set ::macro_feeds [list $label [$macro getName]] [list $feed [um $x] $root_y]
   set root [clock_buffer ${name}_root sg13g2_buf_16 [um $x] $root_y $feed]
   move_loads [list $pin] $root
   return $root
 }
+set macro_feeds [dict create]
 
 # TRUNK
 # Strong repeaters run straight down the north gap. The north channel and the
@@ -238,25 +247,24 @@ set trunk_top [clock_buffer clk_trunk_top sg13g2_buf_16 $trunk_x [expr {$core_to
 set trunk_channel [clock_buffer clk_trunk_channel sg13g2_buf_16 $trunk_x $channel_middle $trunk_top]
 set trunk_band [clock_buffer clk_trunk_band sg13g2_buf_16 $trunk_x $band_entry $trunk_channel]
 
-set north [clock_root clk_north_root $trunk_channel $trunk_x $channel_middle $north_flops]
-set free [clock_root clk_free_root $trunk_band $trunk_x $band_entry $band_flops]
-set register_roots [list $north $free]
-
-# Capture roots on clk: those at the north rows' pins take the channel
-# repeater, the others the band entry.
-set capture_net(clk) $clk_net
-set capture_roots [dict create]
-foreach macro $macros {
-  set pins [dict get $capture_pins [$macro getName]]
-  if {![llength $pins]} continue
-  lassign [sink_centre $pins] x y
-  if {$y > $channel_bottom} {
-    set roots [capture_root clk $macro $trunk_channel $trunk_x $channel_middle]
-  } else {
-    set roots [capture_root clk $macro $trunk_band $trunk_x $band_entry]
-  }
-  dict lappend capture_roots [$macro getName] {*}$roots
+# GATE ROWS
+# The clock gates of the rarely loaded registers take the trunk through a row
+# buffer on each side, and the free branch's feed takes the west one, so
+# that the band entry drives no more than the kit's fanout of eight: the two
+# datapath gates, the two rows and the SRAM feeds. No split buffer then
+# stands between the band entry and an SRAM, and the datapath gates, whose
+# large trees are the latest branches, take the trunk directly.
+set gate_count [dict size $gates]
+set row_reach [expr {24.0 * (($gate_count + 1) / 2 + 1) / 2.0}]
+set gate_rows [dict create]
+foreach side {-1 1} label {west east} {
+  dict set gate_rows $side [clock_buffer clk_gate_row_$label sg13g2_buf_16 \
+    [expr {$trunk_x + $side * $row_reach}] $band_entry $trunk_band]
 }
+
+set north [clock_root clk_north_root $trunk_channel $trunk_x $channel_middle $north_flops]
+set free [clock_root clk_free_root [dict get $gate_rows -1] [expr {$trunk_x - $row_reach}] $band_entry $band_flops]
+set register_roots [list $north $free]
 
 # EARLY SRAM CLOCK
 # The SRAM clock pins branch off the trunk ahead of every balanced tree, the
@@ -274,9 +282,26 @@ foreach pin $srams {
   }
 }
 
+# Capture roots on clk share their SRAM's feed. Capture registers on clk of
+# an SRAM on another net take the channel repeater at the north rows' pins,
+# else the band entry.
+set capture_net(clk) $clk_net
+set capture_roots [dict create]
+foreach macro $macros {
+  set pins [dict get $capture_pins [$macro getName]]
+  if {![llength $pins]} continue
+  lassign [sink_centre $pins] x y
+  if {$y > $channel_bottom} {
+    set roots [capture_root clk $macro $trunk_channel $trunk_x $channel_middle]
+  } else {
+    set roots [capture_root clk $macro $trunk_band $trunk_x $band_entry]
+  }
+  dict lappend capture_roots [$macro getName] {*}$roots
+}
+
 # CLOCK GATES
-# Every gate takes the trunk directly, so no gate sits inside a balanced
-# tree or behind another gate. They stand in a row at the band entry, on
+# Every gate takes the trunk, directly or through its side's row buffer, so
+# no gate sits inside a balanced tree or behind another gate. They stand in a row at the band entry, on
 # both sides of the trunk, in name order. A strong buffer beside each gate
 # drives the feeds of its roots, and those of the SRAMs behind it (RB0, RB1).
 set slot 0
@@ -287,8 +312,9 @@ foreach name [lsort [dict keys $gates]] {
   set gate_y [expr {$band_entry - 8.0}]
   $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
   $gate setPlacementStatus PLACED
+  set sinks [llength [[[$gate findITerm GCLK] getNet] getITerms]]
   [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $trunk_band
+  [$gate findITerm CLK] connect [expr {$sinks > 512 ? $trunk_band : [dict get $gate_rows $side]}]
 
   set gated [[$gate findITerm GCLK] getNet]
   $gated setSigType CLOCK
@@ -309,11 +335,11 @@ foreach name [lsort [dict keys $gates]] {
   if {[llength $gated_flops]} {
     lappend register_roots [clock_root ${label}_root $drive $gate_x $drive_y $gated_flops]
   }
-  foreach macro $macros {
-    dict lappend capture_roots [$macro getName] {*}[capture_root $label $macro $drive $gate_x $drive_y]
-  }
   foreach pin $gated_srams {
     dict set sram_roots [[$pin getInst] getName] [sram_root $label $pin $drive $gate_x $drive_y]
+  }
+  foreach macro $macros {
+    dict lappend capture_roots [$macro getName] {*}[capture_root $label $macro $drive $gate_x $drive_y]
   }
   puts "$name: [llength $gated_flops] flops, [llength $gated_srams] SRAMs, label $label"
   incr slot
@@ -335,7 +361,7 @@ foreach iterm [[$block findNet pclk] getITerms] {
 }
 puts "gated pclk nets: $pclk_gated"
 
-foreach net [list $clk_net $trunk_top $trunk_channel $trunk_band] {
+foreach net [concat [list $clk_net $trunk_top $trunk_channel $trunk_band] [dict values $gate_rows]] {
   $net setSigType CLOCK
 }
 
@@ -416,7 +442,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   foreach root $register_roots {
-    set count [expr {int(($target - [dict get $means $root]) / $step + 0.5)}]
+    set count [expr {int(floor(($target - [dict get $means $root]) / $step))}]
     puts [format "round %d: %-22s mean %.3f ns, %d delay buffers" $round $root [dict get $means $root] $count]
     set input [[$block findInst $root] findITerm A]
     for {set index 0} {$index < $count} {incr index} {
