@@ -189,6 +189,55 @@ dict for {net entry} $driven {
 }
 puts "nets given a driving buffer: [dict size $driven]"
 
+# SRAM INPUT SLEW
+# The SRAM views limit the slew at their inputs to 0.5952 ns at the slow
+# corner, far below the cells' limit, and a long route to an input can pass
+# it once extracted: in rel-11 one GS0 data input saw 0.618 ns at the slow
+# corner and one GS3 input 0.382 ns against 0.38 ns at the fast corner. Each
+# SRAM input over 90% of its view's limit at the slow corner gets a buffer
+# just outside the macro's halo in front of the pin, so that only the short
+# wire from the buffer to the pin is left.
+set sram_slew_limit ""
+foreach lib $::env(SLOW_LIB_FILES) {
+  if {![string match */RM_* $lib]} continue
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  foreach {match value} [regexp -all -inline {\n\s*max_transition\s*:\s*"?([0-9.]+)} $text] {
+    if {$sram_slew_limit eq "" || $value < $sram_slew_limit} {
+      set sram_slew_limit $value
+    }
+  }
+}
+if {$sram_slew_limit eq ""} {
+  error "no pin max_transition in the SRAM views of SLOW_LIB_FILES"
+}
+set pin_drive_index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] eco_pin_drive_*]]
+set pin_driven {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.9 * $sram_slew_limit} continue
+    lassign [$iterm getAvgXY] found x y
+    set outward [expr {$y - [$box yMin] < [$box yMax] - $y ? -1 : 1}]
+    set edge [expr {$outward < 0 ? [$box yMin] : [$box yMax]}]
+    set buffer_y [expr {double($edge) / $dbu + $outward * ($::env(MACRO_HALO_UM) + 2.0)}]
+    lappend pin_driven [list [get_full_name $pin] [expr {double($x) / $dbu}] $buffer_y $slew]
+  }
+}
+foreach entry $pin_driven {
+  lassign $entry name x y slew
+  set buffer eco_pin_drive_[incr pin_drive_index]
+  insert_buffer -buffer_cell $drive_cell -load_pins [get_pins $name] -location [list $x $y] \
+    -buffer_name $buffer -net_name ${buffer}_net
+  puts [format "%s (%s) drives %s, slew %.3f ns against %.4f ns" $buffer $drive_cell $name $slew $sram_slew_limit]
+}
+puts "SRAM inputs given a buffer: [llength $pin_driven]"
+
 # SETUP AND HOLD
 # Setup is repaired by sizing alone, and hold by the few delay cells that it
 # needs, so the placement barely moves. Pin swaps and buffer removal are left
