@@ -32,6 +32,26 @@ a mean of 1.899 ns at the registers; the earliest sinks are the SRAM clock
 pins, which take an early branch for hold. The insertion does not depend on
 the grade. The Liberty arcs include this insertion delay.
 
+In the release 1.3 layout (run rel-11, not yet signed off) the insertion is
+0.785 to 2.376 ns at the slow corner, with a mean of 1.965 ns at the
+registers. Each SRAM's clock pin leads its own capture registers by what
+its read needs; the insertion script reports it (slow corner, rel-11):
+
+====== ============ ================= ========= ============= ===========
+Macro  Clock (ns)   Capture, earliest Lead (ns) Read slack    Lead needed
+====== ============ ================= ========= ============= ===========
+GS0    0.785        1.991             1.207     0.387         0.820
+GS1    0.797        1.998             1.201     0.386         0.815
+GS2    0.853        2.086             1.232     0.428         0.805
+GS3    0.911        2.144             1.232     0.427         0.805
+GS4    1.267        2.366             1.100     0.310         0.790
+ST     1.135        1.978             0.843     1.395         none
+RB0    1.861        2.109             0.248     0.742         none
+RB1    1.563        2.010             0.448     0.926         none
+====== ============ ================= ========= ============= ===========
+
+The leads are inside the block and change nothing at its pins.
+
 Both clocks are modelled as driven by ``sg13g2_buf_8`` at the pins. A weaker
 driver adds slew and delay that the block's timing does not cover.
 
@@ -166,7 +186,11 @@ block at most 500 um apart, which keeps that part under 4.5 mV at either
 grade. At 150 MHz the power of the sustained workload is 70.51 mW at the
 typical corner (56.84 mW at 120 MHz), and the block's own
 static drop is then at most 0.140% (1.68 mV) on either rail (sign-off
-run rel-9 of ``dhz150``). The plan derives the grid, section Power grid.
+run rel-9 of ``dhz150``). The release 1.3 layout (run rel-11, not yet
+signed off) draws 53.94 mW at 150 MHz and 43.31 mW at 120 MHz on the same
+workload, with a drop of 0.132% (1.58 mV) at 150 MHz; its clock network
+takes 25.09 mW, its registers 20.34 mW, the logic 8.30 mW and the SRAMs
+0.21 mW at 150 MHz (record rel-11 gives the split by unit). The plan derives the grid, section Power grid.
 
 Stream behaviour
 ----------------

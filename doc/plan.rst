@@ -861,7 +861,13 @@ on a fresh extraction scaled per corner as sign-off scales it:
   its clock pin, about 0.1 ns at the slow corner (273 registers in the first
   round and 180 in the second in rel-9). No other register is skewed. The
   refinement multiplier, which needed six such buffers in release 1.1, has a
-  cycle of its own.
+  cycle of its own. Since release 1.3 the tree builds each SRAM's lead over
+  its capture registers (section SRAM leads), and rel-11 skewed none.
+* an SRAM input over 90% of its view's slew limit at the slow corner (0.5952
+  ns) gets a ``sg13g2_buf_4`` just outside the macro's halo in front of the
+  pin. rel-11 failed sign-off on two such inputs (GS0 ``A_DIN[14]``,
+  0.618 ns), which the earlier rule left to the macro's own limit; on its
+  routed database the rule finds those two and two more.
 * a signal net with a standard-cell pin over 95% of the slew limit, or over
   a capacitance limit, gets a ``sg13g2_buf_4`` beside its driver that takes
   over its loads. In route-150-2 one store AND-OR output, a
@@ -952,3 +958,65 @@ count.
 Tie cells are grouped so that each serves up to 8 neighbouring loads within
 100 um, which gives 677 tie-high and 142 tie-low cells in place-1. Most
 tie-high loads are the reset pins of flops that have no reset.
+
+Corrected size at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sheet's estimate is about 31,000 standard cells. With ``WINDOW_DEPTH``
+at 16, the end of its range, the release 1.3 RTL gives 41,282 logic cells
+after synthesis and 50,638 placed cells (sign-off figures ``logic_cells``
+and ``placed_cells`` of run rel-11), so the corrected planned size is about
+41,300 cells after synthesis and 50,600 placed. By unit, from the same
+synthesis settings with the hierarchy kept (``make area-tables``, record
+area-1; not optimized across units, so its total is higher):
+
+=================================== ========= ==================
+Unit                                Cells     Area (um2)
+=================================== ========= ==================
+``dhz_upsample``                    13,830    162,975
+``dhz_recover``                     10,940    139,403
+``dhz_refine`` with its divider     7,736     106,618
+``dhz_window``                      2,227     49,485
+``dhz_airlight``                    1,340     18,567
+``dhz_grid_store``                  1,304     37,609
+``dhz_stats``                       1,288     22,053
+``dhz_cdc``                         1,231     31,725
+``dhz_luma``                        1,103     12,902
+``dhz_apb``                         945       16,996
+``dhz_frame``                       712       18,499
+top, reset synchronizers, gates     150       2,940
+sum                                 42,806    619,772
+=================================== ========= ==================
+
+Placement adds about 9,400 cells to the flat netlist: scan and tie cells,
+the clock tree, repair, hold buffers and antenna diodes.
+
+Area and power recovery (release 1.3)
+-------------------------------------
+
+The 150 MHz pipeline of release 1.2 filled the fixed outline to 53.77% at
+the start. Release 1.3 is a new RTL freeze (a73ee51) and one new layout on
+the outline, pins, macros, function and latency of release 1.2, to be
+signed off in both configurations, and recovers area and power at their
+cause. Its first release run (rel-11) failed sign-off only on the slew at
+two SRAM data inputs, which the ECO stage now buffers (section Closure), so
+release 1.3 is not signed off yet.
+
+The area by unit and cell class (record area-1) showed flops at 43% of the
+synthesized area, and 2,863 of the 5,557 flops with a load enable, each bit
+with a hold path. The largest groups load rarely: the four 195-bit
+configuration banks, the 512 bits of window entries, the store's write
+buffer, the status snapshot and the statistics write word. These 1,575 bits
+now have clock gates of their own (section Clocks, resets and test) and no
+hold path. That took the synthesized area from 635,682 to 611,155 um2, a
+starting utilization of 52.95% on the fixed outline, and it stops the clock
+of those registers in every cycle where they do not load. Booth encoding
+of the multiplies would have saved only about 7,400 um2 on this RTL, whose
+wide multiplies are already split into byte products, and is not used.
+
+Each SRAM's clock leads its own capture registers by what its read needs,
+built in the tree (section SRAM leads), so the ECO stage skews no capture
+register. The figures of the layout are in the runs table (rel-11 and
+eco-13). Against rel-9 the routed cell area fell by 28,065 um2 and the power
+of the sustained workload at 150 MHz by 23.5%, to 53.94 mW (43.31 mW at
+120 MHz).

@@ -48,6 +48,11 @@ monitors-2    mutant tests           see record n/a    n/a    n/a      n/a      
 rel-9         make signoff, release  2707bcb    0.047  0      0.052    0         0     864,928 55,251
 drc-extra-4   extra DRC rules        2707bcb    n/a    n/a    n/a      n/a       0     n/a     n/a
 store-bench-1 store unit bench       see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
+rel-10        make signoff, rebuild  2707bcb    0.047  0      0.052    0         0     864,928 55,251
+area-1        synthesis area tables  see record n/a    n/a    n/a      n/a       n/a   611,131 41,282
+leads-1       SRAM lead check fails  see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
+trial-13      timing repair          0fc6775    0.00   0      0.05     n/a       n/a   n/a     n/a
+rel-11        make signoff, FAIL     0fc6775    0.205  0      0.051    0         0     836,863 50,638
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -117,3 +122,27 @@ configurations give SIGNOFF PASS, and ``signoff run --release`` passes on
 ``store-bench-1`` ran the new unit bench of the grid store on the RTL and on
 hand copies with survivor 106 and four other faults applied; each copy fails
 on both seeds (record ``store-bench-1.rst``).
+
+``rel-10`` is ``make signoff`` from a clean checkout of 2707bcb (release
+1.2) with no commit between its stages: both configurations give SIGNOFF
+PASS and every own script passes, with every sign-off figure equal to
+rel-9's (record ``rel-10.rst``).
+
+``area-1`` gives the synthesized area by unit and by cell class before and
+after the release 1.3 RTL, and the steps between (record ``area-1.rst``).
+Its area is the release 1.3 netlist's as the floorplan measures it, and its
+cells the logic cells after synthesis.
+
+``leads-1`` ran the insertion script's new SRAM lead table on rel-9's
+detailed-route database, where it fails on GS2 and GS4 (record
+``leads-1.rst``).
+
+``trial-13`` ran the release 1.3 candidate from synthesis to timing repair
+three times while its clock tree was set (record ``trial-13.rst``); the row
+gives the third, whose stages equal rel-11's.
+
+``rel-11`` is ``make signoff`` from a clean checkout of 0fc6775, the release
+run of the release 1.3 candidate. Both configurations fail sign-off on the
+slew at two SRAM data inputs and pass every other check; the own scripts
+that ran pass (record ``rel-11.rst``). Its WNS is that of ``dhz150``
+(``dhz`` has +1.872 ns).

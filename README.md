@@ -7,60 +7,66 @@ of the next frame from the refined grid, one pixel a clock. It is one flat
 block, `dhz`, on IHP SG13G2 with eight SRAM macros, between the tone mapper
 (west) and the output formatter (east), with an APB port on its own clock.
 
-![Routed layout, run rel-9](runs/routed.png)
+![Routed layout, run rel-11](runs/routed.png)
 
 Release 1.2 is commit 2707bcb (RTL freeze e11026b), signed off at both
-speed grades on one layout: `make signoff` from a clean checkout (run rel-9)
-gives SIGNOFF PASS for `signoff/dhz.toml` (the 60 fps product,
+speed grades on one layout: `make signoff` from a clean checkout (runs rel-9
+and rel-10) gives SIGNOFF PASS for `signoff/dhz.toml` (the 60 fps product,
 `clk` at 120 MHz) and `signoff/dhz150.toml` (the 75 fps product, 150 MHz,
-period 6.666 ns), and every own script passes. The outline, pins, macros,
-function and 18-cycle latency are those of release 1.1. `signoff run
---release` passes for both configurations on 2707bcb. Later commits add
-records only. Release 1.1 (commit 4b2a63a, run rel-7) stays recorded in
-`runs/`.
+period 6.666 ns), and every own script passes. `signoff run --release`
+passes for both configurations on 2707bcb. Release 1.1 (commit 4b2a63a, run
+rel-7) stays recorded in `runs/`.
+
+Main now holds release 1.3, which is not signed off yet: a new RTL freeze
+(a73ee51) that puts 1,575 rarely loaded register bits behind clock gates of
+their own, and a clock tree that gives each SRAM the lead over its own
+capture registers that its read needs. Its release run (rel-11, `make
+signoff` from a clean checkout of 0fc6775) fails sign-off in both
+configurations on the slew at two SRAM data inputs and passes every other
+check and every own script that ran. The ECO stage now buffers such inputs
+(commit 4eca422); run eco-13 repeats the ECO and sign-off on rel-11's routed
+database with it. The next release run, from a clean checkout, decides
+release 1.3.
 
 ## Targets and results
 
-Figures are from run rel-9, `make signoff` of the release layout (record
-`runs/rel-9.rst`), for each configuration on the same layout.
+Release 1.2 figures are from run rel-9 (commit 2707bcb, record
+`runs/rel-9.rst`); release 1.3 figures from run rel-11 (commit 0fc6775,
+record `runs/rel-11.rst`), for each configuration on its one layout.
 
-| Target | Required | 150 MHz (`dhz150`) | 120 MHz (`dhz`) | State |
-|---|---|---|---|---|
-| clk setup, slow corner, 5% OCV | 6.666 / 8.333 ns, 0.25 ns uncertainty | WNS +0.047 ns, TNS 0 | WNS +1.714 ns, TNS 0 | met |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.052 ns (fast) | +0.052 ns (fast) | met |
-| pclk, shift mode | 20 ns, 40 ns | met | met | met |
-| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.226 ns (clk), 0.012 ns (pclk) | the same | met |
-| clock insertion on clk (own check) | at most 2.7 ns | 2.285 ns to the worst sink, slow corner | the same layout | met |
-| register clock-pin slew, typical | at most 150 ps | 64 ps | 64 ps | met |
-| slew, capacitance, fanout 8 | Liberty limits | met | met | met |
-| static IR drop | 3% per rail | 0.140% (1.68 mV) | 0.112% (1.35 mV) | met |
-| power, sustained workload, typical | reported | 70.51 mW at 150 MHz | 56.84 mW at 120 MHz | reported |
-| DRC (main deck), LVS, antennas | clean | clean | clean | met |
-| antennas, each layer judged by the diffusion joined up to it (own check) | no marker | no marker | the same layout | met |
-| latency, port to port | at most 20 cycles | 18 on the RTL and the final netlist | 18 | met |
-| throughput | 1000 pixels per 1000 cycles | 1000 | 1000 | met |
-| grid lag | 1 frame | 1 | 1 | met |
-| coverage, mutants | sign-off bars | lines 99.22%, branches 99.06%, mutants 28 of 30, control 16 of 20 | the same | met |
-| outline | 3,060,000 to 3,125,000 um2, 1.249 to 1.251 | 1965.60 x 1572.48 um, 3,090,867 um2, 1.2500 | the same | met |
-| starting utilization | 53% | 53.77% (outline held from release 1.1) | the same | over, pending |
-| scan | ten chains, by clock domain | 9 on clk (561, 562), 1 on pclk (506), shifted on the final netlist | the same | met |
-| size | about 31,000 cells | 44,338 logic cells after synthesis, 55,251 placed, 864,928 um2 | the same | over, pending |
+| Target | Required | 1.2, 150 MHz (rel-9) | 1.2, 120 MHz (rel-9) | 1.3, 150 MHz (rel-11) | 1.3, 120 MHz (rel-11) | State |
+|---|---|---|---|---|---|---|
+| clk setup, slow corner, 5% OCV | 6.666 / 8.333 ns, 0.25 ns uncertainty | WNS +0.047 ns, TNS 0 | WNS +1.714 ns, TNS 0 | WNS +0.205 ns, TNS 0 | WNS +1.872 ns, TNS 0 | met |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.052 ns (fast) | +0.052 ns | +0.051 ns (fast) | +0.051 ns | met |
+| pclk, shift mode | 20 ns, 40 ns | met | met | met | met | met |
+| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.226 ns | the same | met; port register skew 0.185 ns | the same | met |
+| clock insertion on clk (own check) | at most 2.7 ns | 2.285 ns | the same layout | 2.376 ns | the same layout | met |
+| SRAM lead over its capture registers (own check) | at least what its read needs | not checked; 453 ECO skew buffers on 273 capture registers | the same | 1.10 to 1.23 ns on the grid store against 0.79 to 0.82 ns needed; no skew buffer | the same | met |
+| register clock-pin slew, typical | at most 150 ps | 64 ps | 64 ps | 88 ps | 88 ps | met |
+| slew, capacitance, fanout 8 | Liberty limits | met | met | two SRAM data inputs over 0.5952 ns (0.618 ns) | the same | missed in rel-11, fix in 4eca422 (eco-13) |
+| static IR drop | 3% per rail | 0.140% (1.68 mV) | 0.112% (1.35 mV) | 0.132% (1.58 mV) | 0.105% (1.27 mV) | met |
+| power, sustained workload, typical | 1.3: at most 63.45 mW at 150 MHz | 70.51 mW | 56.84 mW | 53.94 mW | 43.31 mW | met |
+| DRC (main deck), LVS, antennas | clean | clean | clean | clean | clean | met |
+| latency, port to port | at most 20 cycles | 18 | 18 | 18 | 18 | met |
+| throughput, grid lag | 1000 pixels per 1000 cycles, 1 frame | 1000, 1 | 1000, 1 | 1000, 1 | 1000, 1 | met |
+| coverage, mutants | sign-off bars | lines 99.22%, branches 99.06%, mutants 28 of 30, control 16 of 20 | the same | lines 99.22%, branches 99.04%, mutants 28 of 30, control 17 of 20 | the same | met |
+| outline | 3,060,000 to 3,125,000 um2, 1.249 to 1.251 | 1965.60 x 1572.48 um, 3,090,867 um2, 1.2500 | the same | the same outline | the same | met |
+| starting utilization | at most 53.00% | 53.77% | the same | 52.95% | the same | met in 1.3 |
+| routed cell area (1.3) | 23,100 um2 below rel-9 | 864,928 um2 | the same | 836,863 um2 (28,065 less) | the same | met |
+| scan | ten chains, by clock domain | 9 on clk, 1 on pclk, shifted on the final netlist | the same | the same chains (561, 562 and 506 flops), shifted | the same | met |
+| size | about 31,000 cells | 44,338 logic cells, 55,251 placed | the same | 41,282 logic cells, 50,638 placed | the same | over the sheet, pending |
 
-The worst setup path at both grades runs from the refinement's phase
-counter into its accumulator `u_refine.acc_b[17]`, and the worst hold path
-into a scan input of the refinement's window (`runs/rel-9-worst-paths.txt`).
-
-Each SRAM read is captured by registers beside the macro pins, and the tree
-clocks each macro about 1 ns early. GS4's macro clock leads its capture
-registers by only about 0.72 ns, and the ECO stage delays 273 of the store's
-capture registers by one or two clock buffers (453 buffers) to make up the
-rest. No other register is skewed, and the refinement multiplier meets setup
-with a cycle of its own. The ECO stage also gives a driving buffer to any
-signal net that routing leaves over 95% of the slew limit; the rel-9 layout
-had none (record `route-150-3` for the net that rel-8 missed on).
+In rel-11 the worst setup path at 150 MHz runs from the upsampler's
+denominator (r7) into the recovery's seed lookup (r8), and the worst hold
+path along the window's scan chain between two entry words
+(`runs/rel-11-worst-paths.txt`); rel-9's ran from the refinement's phase
+counter into its accumulator. The power by unit before and after is in
+`runs/rel-11.rst`, the synthesized area by unit and cell class in
+`runs/area-1.rst`.
 
 The kit's extra DRC rules, which the sign-off configuration leaves out, ran
-on the rel-9 layout with no marker (run drc-extra-4).
+on the rel-9 layout with no marker (run drc-extra-4); they have not run on a
+release 1.3 layout.
 
 ## What is here
 
@@ -88,7 +94,7 @@ installs Icarus Verilog and NumPy where they are missing.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing check, the test command of this repository (`.ci/run`), 25 minutes with an empty HOME on 5f16557, with the release run beside it |
+| `make ci` | the landing check, the test command of this repository (`.ci/run`), 26 minutes with an empty HOME on 0fc6775, beside two flow runs |
 | `make` | every stage to GDS at 6.666 ns, then the hand-off views into `build/dhz/handoff` |
 | `make signoff` | `make`, the sign-off command for both grades with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, strict antenna check, hand-off views; fails if any part fails |
 | `make handoff`, `make check-handoff` | the hand-off views (SDC of both grades) and their checks |
@@ -100,6 +106,7 @@ installs Icarus Verilog and NumPy where they are missing.
 | `make place`, `make final` | synthesis through placement, or through the ECO to GDS |
 | `make picture` | the layout picture (`PICTURE_DB`, `PICTURE`) |
 | `make worst-paths RUN=NAME` | the worst setup and hold path of the sign-off run in `SIGNOFF_OUT` (`build/signoff/dhz` unless given) into `runs/NAME-worst-paths.txt` |
+| `make area-tables` | synthesized area by cell class (the flow's netlist) and by unit (the same settings with the hierarchy kept) into `build/dhz/reports/area_tables.txt` |
 | `make check-antenna-strict` | the kit's antenna deck judged layer by layer on `build/dhz/6_final.gds` (about 10 minutes, one thread) |
 
 `THREADS` (default 8) sets the flow's threads and the sign-off command's
@@ -110,39 +117,51 @@ the content of its inputs changes.
 
 ## Status
 
-The RTL freeze of release 1.2 is commit e11026b; release 1.1's was 0177ee9.
-The outline is fixed in the flow settings (`DIE_AREA`, `CORE_AREA`), as
-derived in the plan (Floorplan) at the release 1.1 freeze, and release 1.2
-keeps it.
+The RTL freeze of release 1.3 is commit a73ee51; release 1.2's was e11026b
+and release 1.1's 0177ee9. The outline is fixed in the flow settings
+(`DIE_AREA`, `CORE_AREA`), as derived in the plan (Floorplan) at the release
+1.1 freeze, and every later release keeps it.
 
-Closed: the 150 MHz grade's RTL (refinement multiplier with operand
-registers and a 38-cycle node step, registered lane flags, divider overflow
-in the first iteration, every wide pixel multiply over two stages at the same
-18-cycle latency, the weighted sum in carry-save form), the `dhz150`
-configuration and its SDC period, the review of the grade (G1 to G6), the
-clock tree with roots of its own for the south channels and no repair
-buffers in its hand-built part, the flow to GDS at 6.666 ns, the ECO
-stage's driving buffers for slew, the hand-off views with the SDC of both
-grades and the LEF's partial antenna areas, and the sign-off of both grades
-(rel-9).
+Closed in release 1.3 (on main, figures of rel-11): the baseline rebuild of
+release 1.2 from its own commit (rel-10, every sign-off figure equal to
+rel-9's); the area and power tables by unit and class (`make area-tables`,
+`flow/scripts/power_units.py`); clock gates for 1,575 rarely loaded register
+bits, which took the synthesized area to 611,155 um2 (52.95% at the start,
+the floorplan check now failing above 53.00% and more than half a point
+below), the routed cell area 28,065 um2 below rel-9 and the power at
+150 MHz from 70.51 to 53.94 mW; each SRAM's capture registers on a root of
+their own and each SRAM's lead set from its read's slack, reported and
+checked by the insertion script (seen to fail on rel-9's routed database,
+record `leads-1`), so that the ECO stage skewed no capture register in
+rel-11; no spare cells; the review rows A1 to A7.
 
 Open:
 
-- Starting utilization 53.77% against 53%, since release 1.2 keeps the
-  outline of release 1.1 and its RTL adds about 4% of cell area
-  (`signoff/pending`).
-- The size row: 44,338 logic cells and 55,251 placed (rel-9) against the plan's
-  31,000, with `WINDOW_DEPTH` at 16, the end of its range (`signoff/pending`).
-- The SRAM clock roots are balanced against the mean register arrival, not
-  against each macro's own capture registers, so GS4's read relies on the
-  ECO stage's clock buffers on its capture registers.
-- Mutant survivors of the sign-off draw (rel-8 and rel-9): 9, 18, 92, 94, 101 and
-  106. Each has a test of the project's own that fails on it, outside the
-  draw: the divider's unit bench and overflow monitor for 9, the grid store's
-  unit bench for 106 (on every seed, record `store-bench-1`), and the monitor
+- Release 1.3 is not signed off. Its release run rel-11 fails sign-off in
+  both configurations on the slew at two SRAM data inputs (GS0 `A_DIN[14]`
+  0.618 ns against 0.5952 ns at the slow corner, GS3 `A_DIN[10]` at the fast
+  corner). The ECO stage now buffers every SRAM input over 90% of its
+  view's limit (commit 4eca422), and run eco-13 repeats the ECO and
+  sign-off on rel-11's routed database with it. A release run from a clean
+  checkout of the fixed commit, with the hand-off views, `signoff run
+  --release` and the sign-off record of both grades, is still to be made,
+  and the README and plan name release 1.3 only then.
+- The hand-off views and their checks, and the strict antenna check, have
+  not completed on a release 1.3 layout (rel-11 was stopped for this
+  landing before them).
+- The size row: 41,282 logic cells and 50,638 placed (rel-11) against the
+  sheet's 31,000, with `WINDOW_DEPTH` at 16, the end of its range; the plan
+  states the corrected planned size by unit (`signoff/pending`).
+- Mutant survivors of the sign-off draw in rel-11: 9, 18, 93, 95 and 107
+  (the faults that were 9, 18, 92, 94 and 106 in rel-9; rel-9's 101,
+  `scan_en` stuck at 1 in the gates' test enable, is now caught). Each has a
+  test of the project's own that fails on it, outside the draw: the
+  divider's unit bench and overflow monitor for 9, the grid store's unit
+  bench for 107 (on every seed, record `store-bench-1`), and the monitor
   bench for the others (records `mutants-2` and `monitors-2`). These tests
   reach inside the block or test one unit, so the sign-off draw, which runs
-  only the block bench, still counts the six as survivors.
+  only the block bench, still counts the five as survivors.
+- The extra DRC rules have not run on a release 1.3 layout.
 
 The block is flat, so the flat-timing script that a hierarchy needs does not
 apply.
