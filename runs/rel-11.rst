@@ -6,7 +6,7 @@ rel-11: release run of the release 1.3 candidate (fails on two SRAM input slews)
 empty ``build/`` under ``/var/cache`` and no commit between its stages,
 started at 17:39. Both sign-off runs fail on one check each, the slew at
 SRAM data inputs; every other check of both configurations passes, and so
-do the own scripts that ran::
+does every own script::
 
   1_synth: done in 127 s
   3_1_global_place: done in 422 s
@@ -36,6 +36,9 @@ do the own scripts that ran::
   PASS every SRAM's clock leads its capture registers by what its read needs
   PASS start utilization      52.95% (cells 611155 um2 and macros 985392 um2 over the core)
   FLOORPLAN CHECK PASS
+  PASS antenna-strict: no marker (/work/rel11/build/dhz/6_final.gds)
+  PASS hand-off views, 0 failed
+  SIGN-OFF FAILED: signoff-run
 
 The ECO stage judged slew only at standard-cell pins and left macro pins to
 their own limit, and the two nets were routed long across the north

@@ -53,6 +53,7 @@ area-1        synthesis area tables  see record n/a    n/a    n/a      n/a      
 leads-1       SRAM lead check fails  see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
 trial-13      timing repair          0fc6775    0.00   0      0.05     n/a       n/a   n/a     n/a
 rel-11        make signoff, FAIL     0fc6775    0.205  0      0.051    0         0     836,863 50,638
+eco-13        ECO and sign-off       4eca422    0.205  0      0.051    0         0     836,936 50,643
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -146,3 +147,9 @@ run of the release 1.3 candidate. Both configurations fail sign-off on the
 slew at two SRAM data inputs and pass every other check; the own scripts
 that ran pass (record ``rel-11.rst``). Its WNS is that of ``dhz150``
 (``dhz`` has +1.872 ns).
+
+``eco-13`` repeated the ECO stage, the final stage and sign-off on rel-11's
+routed database with the SRAM input rule of 4eca422: ``dhz`` gives SIGNOFF
+PASS, and ``dhz150`` passes every check except the record, which it
+compared with release 1.2's committed record since it ran without
+``--record``. Not a release run (record ``eco-13.rst``).

@@ -23,10 +23,12 @@ their own, and a clock tree that gives each SRAM the lead over its own
 capture registers that its read needs. Its release run (rel-11, `make
 signoff` from a clean checkout of 0fc6775) fails sign-off in both
 configurations on the slew at two SRAM data inputs and passes every other
-check and every own script that ran. The ECO stage now buffers such inputs
-(commit 4eca422); run eco-13 repeats the ECO and sign-off on rel-11's routed
-database with it. The next release run, from a clean checkout, decides
-release 1.3.
+check; every own script passes on its layout, the hand-off views and
+their checks and the strict antenna check among them. The ECO stage now buffers such inputs
+(commit 4eca422); run eco-13 repeated the ECO and sign-off on rel-11's
+routed database with it: SIGNOFF PASS for `dhz`, and every check of
+`dhz150` passes but the record, which still holds release 1.2's figures.
+The next release run, from a clean checkout, decides release 1.3.
 
 ## Targets and results
 
@@ -141,14 +143,12 @@ Open:
   both configurations on the slew at two SRAM data inputs (GS0 `A_DIN[14]`
   0.618 ns against 0.5952 ns at the slow corner, GS3 `A_DIN[10]` at the fast
   corner). The ECO stage now buffers every SRAM input over 90% of its
-  view's limit (commit 4eca422), and run eco-13 repeats the ECO and
-  sign-off on rel-11's routed database with it. A release run from a clean
+  view's limit (commit 4eca422); on rel-11's routed database (run eco-13)
+  that gives SIGNOFF PASS for `dhz` and passes every check of `dhz150` but
+  the record. A release run from a clean
   checkout of the fixed commit, with the hand-off views, `signoff run
   --release` and the sign-off record of both grades, is still to be made,
   and the README and plan name release 1.3 only then.
-- The hand-off views and their checks, and the strict antenna check, have
-  not completed on a release 1.3 layout (rel-11 was stopped for this
-  landing before them).
 - The size row: 41,282 logic cells and 50,638 placed (rel-11) against the
   sheet's 31,000, with `WINDOW_DEPTH` at 16, the end of its range; the plan
   states the corrected planned size by unit (`signoff/pending`).
