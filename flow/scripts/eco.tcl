@@ -304,137 +304,199 @@ proc pin_key {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Inputs on routed signal nets with one driver that is not a tie cell
-set antenna_pins {}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-  set drivers {}
-  set inputs {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [[[$iterm getInst] getMaster] getName]
-    } elseif {[$iterm isInputSignal]} {
-      lappend inputs $iterm
+# Inputs on routed signal nets with one driver that is not a tie cell, as
+# a dict from pin name to pin, and the count of signal nets not yet routed
+proc margin_pins {} {
+  set antenna_pins {}
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set drivers {}
+    set inputs {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [[[$iterm getInst] getMaster] getName]
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || [string match sg13g2_tie* [lindex $drivers 0]] || ![llength $inputs]} continue
+    # A net that this session's repair made has no wires yet. The next round,
+    # or the final strict antenna check, judges it.
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+      continue
+    }
+    foreach iterm $inputs {
+      dict set antenna_pins [pin_key $iterm] $iterm
     }
   }
-  if {[llength $drivers] != 1 || [string match sg13g2_tie* [lindex $drivers 0]] || ![llength $inputs]} continue
-  # A net that this session's repair made has no wires yet. The next round,
-  # or the final strict antenna check, judges it.
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-    continue
-  }
-  foreach iterm $inputs {
-    dict set antenna_pins [pin_key $iterm] $iterm
-  }
+  return [list $antenna_pins $unrouted]
 }
 
 # One verbose check of every net. A cumulative ratio judged against the
-# plain limit is one that no diffusion protects yet.
-set verbose_report $::env(BUILD)/reports/$::env(ECO_OUTPUT)_antenna_ratios.txt
-file mkdir [file dirname $verbose_report]
-file delete $verbose_report
-check_antennas -verbose -report_file $verbose_report
-set file [open $verbose_report]
-set pin ""
-set ratio ""
-set worst {}
-set pins_read 0
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-    incr pins_read
-    continue
-  }
-  if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
-  if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
-    if {$required == $antenna_limit && $ratio ne ""
-        && (![dict exists $worst $pin] || $ratio > [dict get $worst $pin])} {
-      dict set worst $pin $ratio
+# plain limit is one that no diffusion protects yet. Returns the pins over
+# their share as a list of pin name, pin and ratio, and writes them to the
+# report named.
+proc margin_offenders {name} {
+  global antenna_limit antenna_share
+  lassign [margin_pins] antenna_pins unrouted
+  set verbose_report $::env(BUILD)/reports/$::env(ECO_OUTPUT)_antenna_ratios.txt
+  file mkdir [file dirname $verbose_report]
+  file delete $verbose_report
+  check_antennas -verbose -report_file $verbose_report
+  set file [open $verbose_report]
+  set pin ""
+  set ratio ""
+  set worst {}
+  set pins_read 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      incr pins_read
+      continue
     }
-    set ratio ""
+    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+      if {$required == $antenna_limit && $ratio ne ""
+          && (![dict exists $worst $pin] || $ratio > [dict get $worst $pin])} {
+        dict set worst $pin $ratio
+      }
+      set ratio ""
+    }
   }
-}
-close $file
-if {$pins_read == 0} {
-  error "check_antennas gave no pin in $verbose_report"
+  close $file
+  if {$pins_read == 0} {
+    error "check_antennas gave no pin in $verbose_report"
+  }
+  set log [open $::env(BUILD)/reports/$name w]
+  set offenders {}
+  dict for {key ratio} $worst {
+    if {![dict exists $antenna_pins $key]} continue
+    set iterm [dict get $antenna_pins $key]
+    set inst [$iterm getInst]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+    if {$ratio <= $antenna_share($kind) * $antenna_limit} continue
+    puts $log [format "%-40s %-56s %-6s %8.2f" [[$iterm getNet] getName] $key $kind $ratio]
+    lappend offenders $key $iterm $ratio
+  }
+  close $log
+  puts "pins judged for antenna margin: [dict size $antenna_pins] on routed nets, nets not yet routed: $unrouted, over their share: [expr {[llength $offenders] / 3}]"
+  return $offenders
 }
 
-set antenna_report $::env(BUILD)/reports/$::env(ECO_OUTPUT)_antenna_margin.txt
-set log [open $antenna_report w]
-set new_diodes {}
-dict for {key ratio} $worst {
-  if {![dict exists $antenna_pins $key]} continue
-  set iterm [dict get $antenna_pins $key]
-  set inst [$iterm getInst]
-  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
-  if {$ratio <= $antenna_share($kind) * $antenna_limit} continue
-  set net [$iterm getNet]
-  puts $log [format "%-40s %-56s %-6s %8.2f" [$net getName] $key $kind $ratio]
-  lassign [$iterm getAvgXY] found x y
-  set box [$inst getBBox]
-  set height [$antenna_master getHeight]
-  if {$kind eq "macro"} {
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - 2 * $height}]
+# A diode beside each pin of the list, just outside the halo for an SRAM pin.
+# Returns the diodes with their pins.
+proc add_margin_diodes {offenders} {
+  global antenna_master antenna_index
+  set block [ord::get_db_block]
+  set new_diodes {}
+  foreach {key iterm ratio} $offenders {
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set height [$antenna_master getHeight]
+    if {[[$inst getMaster] isBlock]} {
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - 2 * $height}]
+      } else {
+        set y [expr {[$box yMax] + $height}]
+      }
     } else {
-      set y [expr {[$box yMax] + $height}]
+      set y [$box yMin]
     }
-  } else {
-    set y [$box yMin]
+    set diode [odb::dbInst_create $block $antenna_master ant_margin_$antenna_index]
+    incr antenna_index
+    $diode setLocation [expr {$x - [$antenna_master getWidth] / 2}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend new_diodes $diode $iterm
+    puts [format "diode %s on %s at %s, cumulative ratio %.2f" [$diode getName] [$net getName] $key $ratio]
   }
-  set diode [odb::dbInst_create $block $antenna_master ant_margin_$antenna_index]
-  incr antenna_index
-  $diode setLocation [expr {$x - [$antenna_master getWidth] / 2}] $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  lappend new_diodes $diode $iterm
-  puts [format "diode %s on %s at %s, cumulative ratio %.2f" [$diode getName] [$net getName] $key $ratio]
+  return $new_diodes
 }
-close $log
-puts "pins judged for antenna margin: [dict size $antenna_pins] on routed nets, nets not yet routed: $unrouted, diodes added: [expr {[llength $new_diodes] / 2}]"
 
-detailed_placement
-check_placement
-foreach {diode iterm} $new_diodes {
-  lassign [$iterm getAvgXY] found px py
-  lassign [[$diode findITerm A] getAvgXY] found dx dy
-  puts [format "diode %s on %s, %.1f um from %s" [$diode getName] [[$iterm getNet] getName] \
-    [expr {hypot($px - $dx, $py - $dy) / $dbu}] [pin_key $iterm]]
+proc report_diodes {new_diodes} {
+  global dbu
+  foreach {diode iterm} $new_diodes {
+    lassign [$iterm getAvgXY] found px py
+    lassign [[$diode findITerm A] getAvgXY] found dx dy
+    puts [format "diode %s on %s, %.1f um from %s" [$diode getName] [[$iterm getNet] getName] \
+      [expr {hypot($px - $dx, $py - $dy) / $dbu}] [pin_key $iterm]]
+  }
 }
 
 # CHANGED NETS
-# Every net of a resized, moved or reconnected cell loses its wires and is
-# routed again. The other wires stay as they are.
-set after [instance_state]
-set touched {}
-foreach name [dict keys $after] {
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  set inst [$block findInst $name]
-  puts "changed [$inst getName] [[$inst getMaster] getName]"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Every net of a resized, moved or reconnected cell, and every net listed,
+# loses its wires and is routed again. The other wires stay as they are.
+proc reroute_changed {before nets} {
+  set block [ord::get_db_block]
+  set after [instance_state]
+  set touched {}
+  foreach name [dict keys $after] {
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    set inst [$block findInst $name]
+    puts "changed [$inst getName] [[$inst getMaster] getName]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net $moved_nets {
-  dict set touched [$net getName] $net
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net $nets {
+    dict set touched [$net getName] $net
   }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets routed again: [dict size $touched]"
 }
-puts "nets routed again: [dict size $touched]"
+
+set new_diodes [add_margin_diodes [margin_offenders $::env(ECO_OUTPUT)_antenna_margin.txt]]
+puts "diodes added: [expr {[llength $new_diodes] / 2}]"
+
+detailed_placement
+check_placement
+report_diodes $new_diodes
+reroute_changed $before $moved_nets
 global_route -end_incremental
 
 detailed_route -output_drc $::env(BUILD)/reports/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $::env(ANTENNA_CELL)
   detailed_route -output_drc $::env(BUILD)/reports/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+}
+# ANTENNA MARGIN AFTER ROUTING
+# Detailed routing also reroutes nets beside the changed ones, so a pin that
+# was under its share when judged above can come out over it. In rel-12 the
+# second round's routing left GS2's A_ADDR[5] at a cumulative ratio of 152 in
+# check_antennas (its share is 140), which the final strict antenna check
+# read as 207 against 200. The margin is judged again on the routed nets, and
+# new diodes are placed and routed, until no pin is over its share; the stage
+# fails if one still is after three passes.
+for {set pass 1} {1} {incr pass} {
+  set offenders [margin_offenders $::env(ECO_OUTPUT)_antenna_margin_routed_$pass.txt]
+  if {![llength $offenders]} break
+  if {$pass > 3} {
+    error "[expr {[llength $offenders] / 3}] pins still over their antenna share after three passes"
+  }
+  global_route -start_incremental
+  set before [instance_state]
+  set new_diodes [add_margin_diodes $offenders]
+  detailed_placement
+  check_placement
+  report_diodes $new_diodes
+  reroute_changed $before {}
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD)/reports/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas $::env(ANTENNA_CELL)
+    detailed_route -output_drc $::env(BUILD)/reports/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+  }
 }
 check_antennas -report_file $::env(BUILD)/reports/$::env(ECO_OUTPUT)_antennas.rpt
 
