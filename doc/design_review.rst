@@ -336,8 +336,11 @@ answers it.
      - minor
      - The row states the specification's planned size (about 31,000 placed
        cells), the synthesized and placed counts, and the reason
-       (``WINDOW_DEPTH`` at 16, the end of its range).
-     - ``signoff/pending``, README
+       (``WINDOW_DEPTH`` at 16, the end of its range). Since release 1.3 the
+       specification (Size) states the corrected planned size from the
+       release run's count, by unit; the design is on it, so the row is
+       gone, and the README's size row states the sheet's figure as not met.
+     - README, specification (Size)
 
 Review of the 150 MHz grade
 ---------------------------
@@ -493,7 +496,8 @@ of the plan's section on release 1.3, before any design work.
        layout's standard-cell area must fall by at least 23,100 um2 from
        rel-9's 864,928 um2 as well.
      - floorplan check on the release 1.3 placement, and the sign-off figure
-       ``cell_area_um2`` against rel-9 (record area-1 and the release run)
+       ``cell_area_um2`` against rel-9 (record area-1 and the release run
+       rel-12: 52.95% at the start, 839,160 um2, 25,768 um2 below rel-9)
    * - A2
      - New clock gates can break the 2.7 ns insertion cap. A gate adds about
        0.45 ns; on a sink at rel-9's 2.285 ns, or behind a band gate, it
@@ -504,7 +508,7 @@ of the plan's section on release 1.3, before any design work.
        buffer and root, so its registers arrive with the other register
        branches. No gate sits behind another, and the registers of the grid
        and pixel datapaths keep their hold paths.
-     - insertion script on the release 1.3 layout
+     - insertion script on the release 1.3 layout (rel-12: 2.373 ns)
    * - A3
      - Removing the ECO skew reopens the SRAM read unless the lead is
        stated. Balanced with no lead, a 512x64 read has 0.44 - 1.0 = -0.56 ns
@@ -519,7 +523,8 @@ of the plan's section on release 1.3, before any design work.
        detailed-route database, record leads-1). The buffers that build the
        leads are clock-network cells and count in the power figure.
      - insertion script's lead table, and the ECO stage's count of skewed
-       capture registers, in the release run
+       capture registers, in the release run (rel-12: leads 1.10 to 1.23 ns
+       on the grid store against 0.79 to 0.82 ns needed, none skewed)
    * - A4
      - Spare cells conflict with the requirements, which say that every
        cell serves the function. About 550 spares would take 4,000 to
@@ -550,7 +555,7 @@ of the plan's section on release 1.3, before any design work.
        ECO, with extracted parasitics, the same workload and the same
        activity source.
      - sign-off power figure of ``dhz150`` with the breakdown before and
-       after (``flow/scripts/power_units.py``)
+       after (``flow/scripts/power_units.py``; rel-12: 54.00 mW)
    * - A7
      - The cut was limited to the cells of the 150 MHz split, which added
        about 23,100 um2, the whole cut, so the split would have had to cost

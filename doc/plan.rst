@@ -862,12 +862,14 @@ on a fresh extraction scaled per corner as sign-off scales it:
   round and 180 in the second in rel-9). No other register is skewed. The
   refinement multiplier, which needed six such buffers in release 1.1, has a
   cycle of its own. Since release 1.3 the tree builds each SRAM's lead over
-  its capture registers (section SRAM leads), and rel-11 skewed none.
+  its capture registers (section SRAM leads), and rel-11 and rel-12 skewed
+  none.
 * an SRAM input over 90% of its view's slew limit at the slow corner (0.5952
   ns) gets a ``sg13g2_buf_4`` just outside the macro's halo in front of the
   pin. rel-11 failed sign-off on two such inputs (GS0 ``A_DIN[14]``,
   0.618 ns), which the earlier rule left to the macro's own limit; on its
-  routed database the rule finds those two and two more.
+  routed database the rule finds those two and two more. In rel-12 it
+  buffered four, GS0 ``A_DIN[13]`` at 0.777 ns the worst.
 * a signal net with a standard-cell pin over 95% of the slew limit, or over
   a capacitance limit, gets a ``sg13g2_buf_4`` beside its driver that takes
   over its loads. In route-150-2 one store AND-OR output, a
@@ -882,7 +884,12 @@ on a fresh extraction scaled per corner as sign-off scales it:
   SRAM pin, or 90% at a standard-cell pin, before its driver joins gets a
   diode beside the pin. The macro abstracts understate the metal and gate
   inside the macro, and the kit's deck reads standard-cell gates up to 0.4%
-  above ``check_antennas`` (records antenna-1 and antenna-3).
+  above ``check_antennas`` (records antenna-1 and antenna-3). Since commit
+  baffba2 the margin is judged again after each round's detailed route, and
+  diodes are added and routed until no pin is over its share: in rel-12 the
+  second round's routing lengthened the net of GS2's ``A_ADDR[5]`` after its
+  check, to 152 in ``check_antennas`` and 206.98 in the strict reading of
+  the kit's deck (record rel-12).
 * every input port that drives a gate gets a diode beside its pin, so that
   the chip's wire to the pin cannot charge the gates behind it.
 
@@ -964,9 +971,10 @@ Corrected size at release 1.3
 
 The sheet's estimate is about 31,000 standard cells. With ``WINDOW_DEPTH``
 at 16, the end of its range, the release 1.3 RTL gives 41,282 logic cells
-after synthesis and 50,638 placed cells (sign-off figures ``logic_cells``
-and ``placed_cells`` of run rel-11), so the corrected planned size is about
-41,300 cells after synthesis and 50,600 placed. By unit, from the same
+after synthesis and 50,843 placed cells (sign-off figures ``logic_cells``
+and ``placed_cells`` of the release run rel-12; rel-11 placed 50,638), so
+the corrected planned size is about 41,300 cells after synthesis and 50,800
+placed, as the specification (Size) states. By unit, from the same
 synthesis settings with the hierarchy kept (``make area-tables``, record
 area-1; not optimized across units, so its total is higher):
 
@@ -988,7 +996,7 @@ top, reset synchronizers, gates     150       2,940
 sum                                 42,806    619,772
 =================================== ========= ==================
 
-Placement adds about 9,400 cells to the flat netlist: scan and tie cells,
+Placement adds about 9,500 cells to the flat netlist: scan and tie cells,
 the clock tree, repair, hold buffers and antenna diodes.
 
 Area and power recovery (release 1.3)
@@ -999,8 +1007,12 @@ the start. Release 1.3 is a new RTL freeze (a73ee51) and one new layout on
 the outline, pins, macros, function and latency of release 1.2, to be
 signed off in both configurations, and recovers area and power at their
 cause. Its first release run (rel-11) failed sign-off only on the slew at
-two SRAM data inputs, which the ECO stage now buffers (section Closure), so
-release 1.3 is not signed off yet.
+two SRAM data inputs, which the ECO stage now buffers (section Closure). The
+release run rel-12, ``make signoff`` from a clean checkout of b549fdc, gives
+SIGNOFF PASS in both configurations, but the project's strict antenna check
+fails on one gate inside GS2 (206.98 against 200), on a net that the ECO's
+last routing lengthened after the ECO had judged its antenna margin
+(section Closure). Release 1.3 is therefore not signed off yet.
 
 The area by unit and cell class (record area-1) showed flops at 43% of the
 synthesized area, and 2,863 of the 5,557 flops with a load enable, each bit
@@ -1016,7 +1028,9 @@ wide multiplies are already split into byte products, and is not used.
 
 Each SRAM's clock leads its own capture registers by what its read needs,
 built in the tree (section SRAM leads), so the ECO stage skews no capture
-register. The figures of the layout are in the runs table (rel-11 and
-eco-13). Against rel-9 the routed cell area fell by 28,065 um2 and the power
-of the sustained workload at 150 MHz by 23.5%, to 53.94 mW (43.31 mW at
-120 MHz).
+register. The figures of the layout are in the runs table (rel-12).
+Against rel-9 the routed cell area fell by 25,768 um2, to 839,160 um2, and
+the power of the sustained workload at 150 MHz by 23.4%, to 54.00 mW
+(43.36 mW at 120 MHz); the clock network fell from 33.91 to 25.08 mW and
+the registers from 27.81 to 20.34 mW. Setup at 150 MHz is +0.308 ns, on the
+read of GS4 into its capture registers.

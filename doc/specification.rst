@@ -306,8 +306,33 @@ sequence may come from different snapshots.
 Size
 ----
 
-The window depth is 16 entries, the end of its range of 16 to 48 nearest the
-planned 31,000 cells. The count is still above it, so the planned size is
-corrected from the measured count to about 43,000 standard cells after
-synthesis and 49,000 placed, with the function whole. The measured figures
-are in the run record of ``place-1``.
+The requirements' sheet estimates about 31,000 standard cells placed. The
+window depth is 16 entries, the end of its range of 16 to 48 nearest that
+estimate, and the count is still above it. The planned size is therefore
+corrected from the measured count of release 1.3 (release run rel-12): about
+41,300 logic cells after synthesis (41,282, sign-off figure
+``logic_cells``) and 50,800 placed (50,843, ``placed_cells``), with the
+function whole. By unit, from the same synthesis settings with the hierarchy
+kept (record area-1; not optimized across units, so the sum is higher than
+the flat count):
+
+=================================== =========
+Unit                                Cells
+=================================== =========
+upsampler                           13,830
+recovery                            10,940
+refinement with its divider         7,736
+coefficient window                  2,227
+airlight                            1,340
+grid store                          1,304
+statistics                          1,288
+clock-domain crossing               1,231
+luma                                1,103
+APB registers                       945
+frame timing                        712
+top, reset synchronizers, gates     150
+sum                                 42,806
+=================================== =========
+
+Placement adds about 9,500 cells to the flat netlist: scan and tie cells,
+the clock tree, repair, hold buffers and antenna diodes.

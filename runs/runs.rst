@@ -54,6 +54,8 @@ leads-1       SRAM lead check fails  see record n/a    n/a    n/a      n/a      
 trial-13      timing repair          0fc6775    0.00   0      0.05     n/a       n/a   n/a     n/a
 rel-11        make signoff, FAIL     0fc6775    0.205  0      0.051    0         0     836,863 50,638
 eco-13        ECO and sign-off       4eca422    0.205  0      0.051    0         0     836,936 50,643
+rel-12        make signoff, antenna  b549fdc    0.308  0      0.051    0         0     839,160 50,843
+drc-extra-5   extra DRC rules        b549fdc    n/a    n/a    n/a      n/a       0     n/a     n/a
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -153,3 +155,14 @@ routed database with the SRAM input rule of 4eca422: ``dhz`` gives SIGNOFF
 PASS, and ``dhz150`` passes every check except the record, which it
 compared with release 1.2's committed record since it ran without
 ``--record``. Not a release run (record ``eco-13.rst``).
+
+``rel-12`` is ``make signoff`` from a clean checkout of b549fdc, the release
+run of the release 1.3 candidate. Both configurations give SIGNOFF PASS, and
+``signoff run --release`` passed on its record commit 8082583 for both, but
+the strict antenna check fails on one gate inside GS2 (206.98 against 200);
+every other own script passes (record ``rel-12.rst``). Its WNS is that of
+``dhz150`` (``dhz`` has +1.975 ns). It differs from rel-11 from the
+clock-tree stage on although the flow inputs differ only in the ECO script.
+
+``drc-extra-5`` ran the kit's extra DRC rules on rel-12's layout (record
+``drc-extra-5.rst``).

@@ -7,7 +7,7 @@ of the next frame from the refined grid, one pixel a clock. It is one flat
 block, `dhz`, on IHP SG13G2 with eight SRAM macros, between the tone mapper
 (west) and the output formatter (east), with an APB port on its own clock.
 
-![Routed layout, run rel-11](runs/routed.png)
+![Routed layout, run rel-12](runs/routed.png)
 
 Release 1.2 is commit 2707bcb (RTL freeze e11026b), signed off at both
 speed grades on one layout: `make signoff` from a clean checkout (runs rel-9
@@ -19,56 +19,60 @@ rel-7) stays recorded in `runs/`.
 
 Main now holds release 1.3, which is not signed off yet: a new RTL freeze
 (a73ee51) that puts 1,575 rarely loaded register bits behind clock gates of
-their own, and a clock tree that gives each SRAM the lead over its own
-capture registers that its read needs. Its release run (rel-11, `make
-signoff` from a clean checkout of 0fc6775) fails sign-off in both
-configurations on the slew at two SRAM data inputs and passes every other
-check; every own script passes on its layout, the hand-off views and
-their checks and the strict antenna check among them. The ECO stage now buffers such inputs
-(commit 4eca422); run eco-13 repeated the ECO and sign-off on rel-11's
-routed database with it: SIGNOFF PASS for `dhz`, and every check of
-`dhz150` passes but the record, which still holds release 1.2's figures.
-The next release run, from a clean checkout, decides release 1.3.
+their own, a clock tree that gives each SRAM the lead over its own capture
+registers that its read needs, and an ECO stage that buffers SRAM inputs
+near their slew limit. Its release run rel-12 (`make signoff` from a clean
+checkout of b549fdc; record commit 8082583) gives SIGNOFF PASS for both
+configurations, and `signoff run --release` passes for both on 8082583,
+but one own script fails: the strict antenna check reads a cumulative
+ratio of 206.98 against 200 at a gate inside grid store GS2, on the net of
+its `A_ADDR[5]`, which the ECO's last routing had lengthened after the
+ECO judged its antenna margin. The ECO stage now judges the margin again
+after each routing (commit baffba2); run eco-14 checks that on rel-12's
+routed database, and the next release run from a clean checkout decides
+release 1.3.
 
 ## Targets and results
 
 Release 1.2 figures are from run rel-9 (commit 2707bcb, record
-`runs/rel-9.rst`); release 1.3 figures from run rel-11 (commit 0fc6775,
-record `runs/rel-11.rst`), for each configuration on its one layout.
+`runs/rel-9.rst`); release 1.3 figures from its release run rel-12 (commit
+b549fdc, record commit 8082583, record `runs/rel-12.rst`), for each
+configuration on its one layout.
 
-| Target | Required | 1.2, 150 MHz (rel-9) | 1.2, 120 MHz (rel-9) | 1.3, 150 MHz (rel-11) | 1.3, 120 MHz (rel-11) | State |
+| Target | Required | 1.2, 150 MHz (rel-9) | 1.2, 120 MHz (rel-9) | 1.3, 150 MHz (rel-12) | 1.3, 120 MHz (rel-12) | State |
 |---|---|---|---|---|---|---|
-| clk setup, slow corner, 5% OCV | 6.666 / 8.333 ns, 0.25 ns uncertainty | WNS +0.047 ns, TNS 0 | WNS +1.714 ns, TNS 0 | WNS +0.205 ns, TNS 0 | WNS +1.872 ns, TNS 0 | met |
+| clk setup, slow corner, 5% OCV | 6.666 / 8.333 ns, 0.25 ns uncertainty | WNS +0.047 ns, TNS 0 | WNS +1.714 ns, TNS 0 | WNS +0.308 ns, TNS 0 | WNS +1.975 ns, TNS 0 | met |
 | hold, every corner and mode | 0.05 ns uncertainty | +0.052 ns (fast) | +0.052 ns | +0.051 ns (fast) | +0.051 ns | met |
 | pclk, shift mode | 20 ns, 40 ns | met | met | met | met | met |
-| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.226 ns | the same | met; port register skew 0.185 ns | the same | met |
-| clock insertion on clk (own check) | at most 2.7 ns | 2.285 ns | the same layout | 2.376 ns | the same layout | met |
+| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.226 ns | the same | met; port register skew 0.195 ns | the same | met |
+| clock insertion on clk (own check) | at most 2.7 ns | 2.285 ns | the same layout | 2.373 ns | the same layout | met |
 | SRAM lead over its capture registers (own check) | at least what its read needs | not checked; 453 ECO skew buffers on 273 capture registers | the same | 1.10 to 1.23 ns on the grid store against 0.79 to 0.82 ns needed; no skew buffer | the same | met |
-| register clock-pin slew, typical | at most 150 ps | 64 ps | 64 ps | 88 ps | 88 ps | met |
-| slew, capacitance, fanout 8 | Liberty limits | met | met | two SRAM data inputs over 0.5952 ns (0.618 ns) | the same | missed in rel-11, fix in 4eca422 (eco-13) |
-| static IR drop | 3% per rail | 0.140% (1.68 mV) | 0.112% (1.35 mV) | 0.132% (1.58 mV) | 0.105% (1.27 mV) | met |
-| power, sustained workload, typical | 1.3: at most 63.45 mW at 150 MHz | 70.51 mW | 56.84 mW | 53.94 mW | 43.31 mW | met |
+| register clock-pin slew, typical | at most 150 ps | 64 ps | 64 ps | 96 ps | 96 ps | met |
+| slew, capacitance, fanout 8 | Liberty limits | met | met | met (four SRAM inputs buffered by the ECO) | met | met |
+| static IR drop | 3% per rail | 0.140% (1.68 mV) | 0.112% (1.35 mV) | 0.130% (1.56 mV) | 0.104% (1.25 mV) | met |
+| power, sustained workload, typical | 1.3: at most 63.45 mW at 150 MHz | 70.51 mW | 56.84 mW | 54.00 mW | 43.36 mW | met |
 | DRC (main deck), LVS, antennas | clean | clean | clean | clean | clean | met |
+| strict antenna check (own) | no marker | none | the same layout | one gate inside GS2 at 206.98 against 200 | the same layout | missed in rel-12, fix in baffba2 |
 | latency, port to port | at most 20 cycles | 18 | 18 | 18 | 18 | met |
 | throughput, grid lag | 1000 pixels per 1000 cycles, 1 frame | 1000, 1 | 1000, 1 | 1000, 1 | 1000, 1 | met |
 | coverage, mutants | sign-off bars | lines 99.22%, branches 99.06%, mutants 28 of 30, control 16 of 20 | the same | lines 99.22%, branches 99.04%, mutants 28 of 30, control 17 of 20 | the same | met |
 | outline | 3,060,000 to 3,125,000 um2, 1.249 to 1.251 | 1965.60 x 1572.48 um, 3,090,867 um2, 1.2500 | the same | the same outline | the same | met |
-| starting utilization | at most 53.00% | 53.77% | the same | 52.95% | the same | met in 1.3 |
-| routed cell area (1.3) | 23,100 um2 below rel-9 | 864,928 um2 | the same | 836,863 um2 (28,065 less) | the same | met |
+| starting utilization | at most 53.00% | 53.77% | the same | 52.95% (611,155 um2 of synthesized cells) | the same | met in 1.3 |
+| routed cell area (1.3) | 23,100 um2 below rel-9 | 864,928 um2 | the same | 839,160 um2 (25,768 less) | the same | met |
 | scan | ten chains, by clock domain | 9 on clk, 1 on pclk, shifted on the final netlist | the same | the same chains (561, 562 and 506 flops), shifted | the same | met |
-| size | about 31,000 cells | 44,338 logic cells, 55,251 placed | the same | 41,282 logic cells, 50,638 placed | the same | over the sheet, pending |
+| size | about 31,000 cells (sheet); corrected plan about 41,300 after synthesis, 50,800 placed | 44,338 logic cells, 55,251 placed | the same | 41,282 logic cells, 50,843 placed | the same | over the sheet, on the corrected plan |
 
-In rel-11 the worst setup path at 150 MHz runs from the upsampler's
-denominator (r7) into the recovery's seed lookup (r8), and the worst hold
-path along the window's scan chain between two entry words
-(`runs/rel-11-worst-paths.txt`); rel-9's ran from the refinement's phase
-counter into its accumulator. The power by unit before and after is in
-`runs/rel-11.rst`, the synthesized area by unit and cell class in
-`runs/area-1.rst`.
+Power at 150 MHz in rel-12 splits into 25.08 mW of clock network, 20.34 of
+registers, 8.37 of logic and 0.21 of macros (rel-9: 33.91, 27.81, 8.58 and
+0.21); at 120 MHz into 20.16, 16.33, 6.70 and 0.17 mW. The split by unit
+is in `runs/rel-12.rst`, the synthesized area by unit and cell class in
+`runs/area-1.rst`. In rel-12 the worst setup path at 150 MHz is the read of
+grid store GS4 into its capture register, and the worst hold path runs along
+the window's scan chain between two entry words
+(`runs/rel-12-worst-paths.txt`).
 
 The kit's extra DRC rules, which the sign-off configuration leaves out, ran
-on the rel-9 layout with no marker (run drc-extra-4); they have not run on a
-release 1.3 layout.
+on the rel-12 layout with no marker (run drc-extra-5).
 
 ## What is here
 
@@ -112,10 +116,14 @@ installs Icarus Verilog and NumPy where they are missing.
 | `make check-antenna-strict` | the kit's antenna deck judged layer by layer on `build/dhz/6_final.gds` (about 10 minutes, one thread) |
 
 `THREADS` (default 8) sets the flow's threads and the sign-off command's
-jobs. Runs repeat exactly at a fixed thread count, so the default is the
-count of the release rebuild; the flow of route-150-2 used seven. `build/`
-may be a link to a folder under `/var/cache`; a stage runs again only when
-the content of its inputs changes.
+jobs. Runs repeat exactly through detailed placement at a fixed thread
+count, so the default is the count of the release rebuild; the flow of
+route-150-2 used seven. From the clock-tree stage on, two runs of the same
+inputs can differ in small ways: rel-12 left rel-11 there by 1 ps
+in one SRAM lead, and ended 0.103 ns better in setup with 2,297 um2 more
+cell area after global-route repair (record `rel-12`; cause not found).
+`build/` may be a link to a folder under `/var/cache`; a stage runs again
+only when the content of its inputs changes.
 
 ## Status
 
@@ -124,35 +132,41 @@ and release 1.1's 0177ee9. The outline is fixed in the flow settings
 (`DIE_AREA`, `CORE_AREA`), as derived in the plan (Floorplan) at the release
 1.1 freeze, and every later release keeps it.
 
-Closed in release 1.3 (on main, figures of rel-11): the baseline rebuild of
+Done on main for release 1.3 (figures of rel-12): the baseline rebuild of
 release 1.2 from its own commit (rel-10, every sign-off figure equal to
 rel-9's); the area and power tables by unit and class (`make area-tables`,
 `flow/scripts/power_units.py`); clock gates for 1,575 rarely loaded register
 bits, which took the synthesized area to 611,155 um2 (52.95% at the start,
 the floorplan check now failing above 53.00% and more than half a point
-below), the routed cell area 28,065 um2 below rel-9 and the power at
-150 MHz from 70.51 to 53.94 mW; each SRAM's capture registers on a root of
+below), the routed cell area 25,768 um2 below rel-9 and the power at
+150 MHz from 70.51 to 54.00 mW; each SRAM's capture registers on a root of
 their own and each SRAM's lead set from its read's slack, reported and
 checked by the insertion script (seen to fail on rel-9's routed database,
-record `leads-1`), so that the ECO stage skewed no capture register in
-rel-11; no spare cells; the review rows A1 to A7.
+record `leads-1`), so that the ECO stage skewed no capture register; an
+ECO buffer in front of each SRAM input over 90% of its view's slew limit
+(rel-11 failed sign-off on two such inputs); no spare cells; the review
+rows A1 to A7; SIGNOFF PASS for both configurations in the release run
+rel-12, and `signoff run --release` passing on both; the extra DRC rules on
+its layout (drc-extra-5).
 
 Open:
 
-- Release 1.3 is not signed off. Its release run rel-11 fails sign-off in
-  both configurations on the slew at two SRAM data inputs (GS0 `A_DIN[14]`
-  0.618 ns against 0.5952 ns at the slow corner, GS3 `A_DIN[10]` at the fast
-  corner). The ECO stage now buffers every SRAM input over 90% of its
-  view's limit (commit 4eca422); on rel-11's routed database (run eco-13)
-  that gives SIGNOFF PASS for `dhz` and passes every check of `dhz150` but
-  the record. A release run from a clean
-  checkout of the fixed commit, with the hand-off views, `signoff run
-  --release` and the sign-off record of both grades, is still to be made,
-  and the README and plan name release 1.3 only then.
-- The size row: 41,282 logic cells and 50,638 placed (rel-11) against the
-  sheet's 31,000, with `WINDOW_DEPTH` at 16, the end of its range; the plan
-  states the corrected planned size by unit (`signoff/pending`).
-- Mutant survivors of the sign-off draw in rel-11: 9, 18, 93, 95 and 107
+- Release 1.3 is not signed off. In rel-12 the strict antenna check fails
+  on one gate inside GS2 (cumulative ratio 206.98 against 200, on the net
+  of `A_ADDR[5]`, which check_antennas read at 152 against the ECO's share
+  of 140 for an SRAM pin). The ECO judged that net before its last routing,
+  which lengthened it. Commit baffba2 judges the margin again after each
+  routing and adds diodes until no pin is over its share (run eco-14 on
+  rel-12's routed database). A release run from a clean checkout of the
+  fixed commit, with its record and `signoff run --release`, is still to be
+  made, and the README and plan name release 1.3 only then. Every other
+  own script passes on rel-12 (record `rel-12`).
+- Size: 41,282 logic cells and 50,843 placed (rel-12) against the sheet's
+  estimate of about 31,000, with `WINDOW_DEPTH` at 16, the end of its
+  range. The specification (Size) and the plan state the corrected planned
+  size from this count, by unit, and the design is on it, so the list of
+  pending rows is empty; the sheet's figure is not met.
+- Mutant survivors of the sign-off draw in rel-12: 9, 18, 93, 95 and 107
   (the faults that were 9, 18, 92, 94 and 106 in rel-9; rel-9's 101,
   `scan_en` stuck at 1 in the gates' test enable, is now caught). Each has a
   test of the project's own that fails on it, outside the draw: the
@@ -161,7 +175,8 @@ Open:
   bench for the others (records `mutants-2` and `monitors-2`). These tests
   reach inside the block or test one unit, so the sign-off draw, which runs
   only the block bench, still counts the five as survivors.
-- The extra DRC rules have not run on a release 1.3 layout.
+- The cause of the small differences between two runs of the same inputs
+  from the clock-tree stage on (rel-11 and rel-12) is not known.
 
 The block is flat, so the flat-timing script that a hierarchy needs does not
 apply.
