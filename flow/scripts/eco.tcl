@@ -286,13 +286,18 @@ puts "port diodes added: $port_diodes"
 # once a layer joins it, read a cumulative ratio of 247 at ST's A_ADDR[6]
 # where check_antennas read 192, against a limit of 200 (record antenna-1).
 # For standard-cell gates the two agree within 0.4%, which still left one
-# gate at 200.03 in the deck against 199.31 here (run antenna-2). Each input
-# whose cumulative ratio, before its driver joins, exceeds 70% of the limit
-# at an SRAM pin or 90% at a standard-cell pin gets a diode beside the pin.
-# A pin that already has a diode reads the limit of a protected gate and is
-# left alone.
+# gate at 200.03 in the deck against 199.31 here (run antenna-2). In rel-12
+# the strict reading of the deck gave 206.98 at a gate of GS2 behind
+# A_ADDR[5], where check_antennas read 136.40 on Metal3 before the driver
+# joins on Metal4, 1.52 times as much, which a share of 70% let pass (runs
+# rel-12 and eco-14). Each input whose cumulative ratio, before its driver
+# joins, exceeds 50% of the limit at an SRAM pin, which leaves room for the
+# deck to read up to twice as much, or 90% at a standard-cell pin gets a
+# diode beside the pin. On rel-12's final database 12 SRAM pins lie above
+# 50%. A pin that already has a diode reads the limit of a protected gate
+# and is left alone.
 set antenna_limit 200.0
-set antenna_share(macro) 0.7
+set antenna_share(macro) 0.5
 set antenna_share(cell) 0.9
 set antenna_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 set antenna_index 0
@@ -472,12 +477,11 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 # ANTENNA MARGIN AFTER ROUTING
 # Detailed routing also reroutes nets beside the changed ones, so a pin that
-# was under its share when judged above can come out over it. In rel-12 the
-# second round's routing left GS2's A_ADDR[5] at a cumulative ratio of 152 in
-# check_antennas (its share is 140), which the final strict antenna check
-# read as 207 against 200. The margin is judged again on the routed nets, and
-# new diodes are placed and routed, until no pin is over its share; the stage
-# fails if one still is after three passes.
+# was under its share when judged above can come out over it: in eco-14 the
+# first round's routing took GS4's A_DIN[2] over its share. The margin is
+# judged again on the routed nets, and new diodes are placed and routed,
+# until no pin is over its share; the stage fails if one still is after
+# three passes.
 for {set pass 1} {1} {incr pass} {
   set offenders [margin_offenders $::env(ECO_OUTPUT)_antenna_margin_routed_$pass.txt]
   if {![llength $offenders]} break
