@@ -884,12 +884,12 @@ on a fresh extraction scaled per corner as sign-off scales it:
   SRAM pin, or 90% at a standard-cell pin, before its driver joins gets a
   diode beside the pin. The macro abstracts understate the metal and gate
   inside the macro, and the kit's deck reads standard-cell gates up to 0.4%
-  above ``check_antennas`` (records antenna-1 and antenna-3). Since commit
-  baffba2 the margin is judged again after each round's detailed route, and
-  diodes are added and routed until no pin is over its share: in rel-12 the
-  second round's routing lengthened the net of GS2's ``A_ADDR[5]`` after its
-  check, to 152 in ``check_antennas`` and 206.98 in the strict reading of
-  the kit's deck (record rel-12).
+  above ``check_antennas`` (records antenna-1 and antenna-3). In rel-12 the
+  strict reading of the deck gave 206.98 behind GS2's ``A_ADDR[5]``, where
+  ``check_antennas`` read 136.40, 1.52 times less, so since commit f0b00c9
+  the share of an SRAM pin is 50%. Since commit baffba2 the margin is also
+  judged again after each round's detailed route, and diodes are added and
+  routed until no pin is over its share (records rel-12 and eco-14).
 * every input port that drives a gate gets a diode beside its pin, so that
   the chip's wire to the pin cannot charge the gates behind it.
 
@@ -1010,8 +1010,8 @@ cause. Its first release run (rel-11) failed sign-off only on the slew at
 two SRAM data inputs, which the ECO stage now buffers (section Closure). The
 release run rel-12, ``make signoff`` from a clean checkout of b549fdc, gives
 SIGNOFF PASS in both configurations, but the project's strict antenna check
-fails on one gate inside GS2 (206.98 against 200), on a net that the ECO's
-last routing lengthened after the ECO had judged its antenna margin
+fails on one gate inside GS2 (206.98 against 200), behind an SRAM input
+whose antenna ratio the macro's abstract understates by a factor of 1.52
 (section Closure). Release 1.3 is therefore not signed off yet.
 
 The area by unit and cell class (record area-1) showed flops at 43% of the

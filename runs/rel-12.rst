@@ -106,13 +106,16 @@ at 10.08, 1088.46 um), beside its pins ``A_BIST_ADDR[5]`` (x = 407.32 um) and
 ``A_ADDR[5]`` (407.83 um). ``check_antennas`` on the final database reads
 the net of ``A_ADDR[5]`` (``net12865``, from ``place12865`` at 541, 1060 um
 to the pin and on to ``wire15125`` at 715, 1015 um) at a cumulative ratio of
-152.28 at the pin, over the ECO's share of 140 for an SRAM pin; the tie net
-of ``A_BIST_ADDR[5]`` spans 40 um. The ECO's antenna margin did not list
-the net in either round, so it was under its share when judged, and the
-detailed route that follows each round's check lengthened it. Sign-off's
-antenna check and the kit's deck as shipped pass. Commit baffba2 judges the
-margin again after each round's routing and adds and routes diodes until no
-pin is over its share (run eco-14 checks it on this routed database).
+136.40 on Metal3 at the pin, where the driver does not yet join, and
+152.28 on Metal4, where it does (there the limit is that of a protected
+gate); the tie net of ``A_BIST_ADDR[5]`` spans 40 um. So the strict reading
+of the deck gives 1.52 times what ``check_antennas`` reads from the macro's
+abstract, and 136.40 lay under the ECO's share of 140 (70% of the limit)
+for an SRAM pin. Sign-off's antenna check and the kit's deck as shipped
+pass. The first fix (commit baffba2) judged the margin again after each
+round's routing, on the guess that routing had lengthened the net after its
+check; run eco-14 kept the same marker and showed the cause above. Commit
+f0b00c9 lowers the share of an SRAM pin to 50% (run eco-15).
 
 Against rel-11
 --------------

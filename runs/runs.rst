@@ -56,6 +56,7 @@ rel-11        make signoff, FAIL     0fc6775    0.205  0      0.051    0        
 eco-13        ECO and sign-off       4eca422    0.205  0      0.051    0         0     836,936 50,643
 rel-12        make signoff, antenna  b549fdc    0.308  0      0.051    0         0     839,160 50,843
 drc-extra-5   extra DRC rules        b549fdc    n/a    n/a    n/a      n/a       0     n/a     n/a
+eco-14        ECO, antenna (fails)   baffba2    0.308  0      0.051    0         0     see rec see rec
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -166,3 +167,10 @@ clock-tree stage on although the flow inputs differ only in the ECO script.
 
 ``drc-extra-5`` ran the kit's extra DRC rules on rel-12's layout (record
 ``drc-extra-5.rst``).
+
+``eco-14`` repeated the ECO stage, the final stage, the strict antenna check
+and sign-off of ``dhz150`` on rel-12's routed database with the post-route
+antenna margin of baffba2. The strict antenna check kept rel-12's marker,
+which showed that the SRAM abstract understates that input's ratio by 1.52
+rather than that routing had changed it; commit f0b00c9 lowers the share of
+an SRAM pin (record ``eco-14.rst``).

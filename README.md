@@ -26,11 +26,11 @@ checkout of b549fdc; record commit 8082583) gives SIGNOFF PASS for both
 configurations, and `signoff run --release` passes for both on 8082583,
 but one own script fails: the strict antenna check reads a cumulative
 ratio of 206.98 against 200 at a gate inside grid store GS2, on the net of
-its `A_ADDR[5]`, which the ECO's last routing had lengthened after the
-ECO judged its antenna margin. The ECO stage now judges the margin again
-after each routing (commit baffba2); run eco-14 checks that on rel-12's
-routed database, and the next release run from a clean checkout decides
-release 1.3.
+its `A_ADDR[5]`, where `check_antennas` reads 136.40, under the ECO's
+share of 140 for an SRAM pin. The ECO stage now gives every SRAM input over
+50% of the limit a diode (commit f0b00c9) and judges the margin again after
+each routing (commit baffba2). The next release run from a clean checkout
+decides release 1.3.
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ configuration on its one layout.
 | static IR drop | 3% per rail | 0.140% (1.68 mV) | 0.112% (1.35 mV) | 0.130% (1.56 mV) | 0.104% (1.25 mV) | met |
 | power, sustained workload, typical | 1.3: at most 63.45 mW at 150 MHz | 70.51 mW | 56.84 mW | 54.00 mW | 43.36 mW | met |
 | DRC (main deck), LVS, antennas | clean | clean | clean | clean | clean | met |
-| strict antenna check (own) | no marker | none | the same layout | one gate inside GS2 at 206.98 against 200 | the same layout | missed in rel-12, fix in baffba2 |
+| strict antenna check (own) | no marker | none | the same layout | one gate inside GS2 at 206.98 against 200 | the same layout | missed in rel-12 and eco-14, fix in f0b00c9 |
 | latency, port to port | at most 20 cycles | 18 | 18 | 18 | 18 | met |
 | throughput, grid lag | 1000 pixels per 1000 cycles, 1 frame | 1000, 1 | 1000, 1 | 1000, 1 | 1000, 1 | met |
 | coverage, mutants | sign-off bars | lines 99.22%, branches 99.06%, mutants 28 of 30, control 16 of 20 | the same | lines 99.22%, branches 99.04%, mutants 28 of 30, control 17 of 20 | the same | met |
@@ -100,7 +100,7 @@ installs Icarus Verilog and NumPy where they are missing.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing check, the test command of this repository (`.ci/run`), 26 minutes with an empty HOME on 0fc6775, beside two flow runs |
+| `make ci` | the landing check, the test command of this repository (`.ci/run`), 24 minutes with an empty HOME on baffba2, beside two flow runs |
 | `make` | every stage to GDS at 6.666 ns, then the hand-off views into `build/dhz/handoff` |
 | `make signoff` | `make`, the sign-off command for both grades with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, strict antenna check, hand-off views; fails if any part fails |
 | `make handoff`, `make check-handoff` | the hand-off views (SDC of both grades) and their checks |
@@ -153,14 +153,17 @@ Open:
 
 - Release 1.3 is not signed off. In rel-12 the strict antenna check fails
   on one gate inside GS2 (cumulative ratio 206.98 against 200, on the net
-  of `A_ADDR[5]`, which check_antennas read at 152 against the ECO's share
-  of 140 for an SRAM pin). The ECO judged that net before its last routing,
-  which lengthened it. Commit baffba2 judges the margin again after each
-  routing and adds diodes until no pin is over its share (run eco-14 on
-  rel-12's routed database). A release run from a clean checkout of the
-  fixed commit, with its record and `signoff run --release`, is still to be
-  made, and the README and plan name release 1.3 only then. Every other
-  own script passes on rel-12 (record `rel-12`).
+  of `A_ADDR[5]`), where `check_antennas` reads 136.40 on Metal3 before the
+  driver joins, under the ECO's share of 140 for an SRAM pin: the macro's
+  abstract understates that input by a factor of 1.52. Every other own
+  script passes on rel-12 (record `rel-12`). Commit baffba2 judges the
+  margin again after each routing; run eco-14 repeated the ECO with it on
+  rel-12's routed database and kept the same marker, which showed the cause.
+  Commit f0b00c9 lowers the SRAM pins' share to 50%; run eco-15 repeats the
+  ECO with it on rel-12's routed database. A release run from a clean
+  checkout of the fixed commit, with its record and `signoff run
+  --release`, is still to be made, and the README and plan name release
+  1.3 only then.
 - Size: 41,282 logic cells and 50,843 placed (rel-12) against the sheet's
   estimate of about 31,000, with `WINDOW_DEPTH` at 16, the end of its
   range. The specification (Size) and the plan state the corrected planned
