@@ -10,8 +10,8 @@ to it without its sign-off and hand-off folders, and ran the ECO stage from
 rel-12's detailed-route database (``make final -o route THREADS=8``), the
 final stage, the strict antenna check and the sign-off command for
 ``dhz150``. It is not a release run: the stages up to detailed route are
-rel-12's, from b549fdc. It shared the machine with the next release run and
-the landing check, so its times are longer than rel-12's (ECO 2,602 s
+rel-12's, from b549fdc. It shared the machine with a release run of baffba2, stopped
+once this run showed the cause, and the landing check, so its times are longer than rel-12's (ECO 2,602 s
 against 1,814 s).
 
 ECO stage::
@@ -59,6 +59,9 @@ passes, and GS2's ``A_ADDR[5]``), and keeps the post-route check of this
 commit (run eco-15).
 
 Sign-off of ``dhz150`` on this layout (``-j 4``, without ``--record``, so
-its record check compares with the committed record of rel-12)::
+its record check compares with the committed record of rel-12, whose
+figures it matches within the record's tolerance)::
 
-SIGNOFF
+  PASS  antenna      1 of 1 items passed
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS dhz150: 30 passed; not applicable: frozen, rebuilt, levels, faults

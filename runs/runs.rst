@@ -57,6 +57,7 @@ eco-13        ECO and sign-off       4eca422    0.205  0      0.051    0        
 rel-12        make signoff, antenna  b549fdc    0.308  0      0.051    0         0     839,160 50,843
 drc-extra-5   extra DRC rules        b549fdc    n/a    n/a    n/a      n/a       0     n/a     n/a
 eco-14        ECO, antenna (fails)   baffba2    0.308  0      0.051    0         0     see rec see rec
+eco-15        ECO (unfinished)       f0b00c9    n/a    n/a    n/a      n/a       n/a   n/a     n/a
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -174,3 +175,7 @@ antenna margin of baffba2. The strict antenna check kept rel-12's marker,
 which showed that the SRAM abstract understates that input's ratio by 1.52
 rather than that routing had changed it; commit f0b00c9 lowers the share of
 an SRAM pin (record ``eco-14.rst``).
+
+``eco-15`` repeats the ECO stage on rel-12's routed database with the SRAM
+pins' antenna share of f0b00c9; it had not ended when its record landed
+(record ``eco-15.rst``).

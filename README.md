@@ -160,10 +160,15 @@ Open:
   margin again after each routing; run eco-14 repeated the ECO with it on
   rel-12's routed database and kept the same marker, which showed the cause.
   Commit f0b00c9 lowers the SRAM pins' share to 50%; run eco-15 repeats the
-  ECO with it on rel-12's routed database. A release run from a clean
+  ECO with it on rel-12's routed database and had not ended at landing (its
+  first round gave 39 diodes before routing, and GS3's `A_DIN[62]` fell
+  under its share only with its third diode). A release run from a clean
   checkout of the fixed commit, with its record and `signoff run
   --release`, is still to be made, and the README and plan name release
   1.3 only then.
+- A margin diode that the router joins above the layer that is over the
+  share does not lower the ratio, and the ECO stage fails when a pin is
+  still over its share after three passes (eco-15 reached the third).
 - Size: 41,282 logic cells and 50,843 placed (rel-12) against the sheet's
   estimate of about 31,000, with `WINDOW_DEPTH` at 16, the end of its
   range. The specification (Size) and the plan state the corrected planned
