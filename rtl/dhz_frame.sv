@@ -153,6 +153,8 @@ module dhz_frame
   end
 
   // QUALIFIED PIXEL (S1)
+  // The frame end event is raised only when line H-1 reaches column W-1. The statistics raise the
+  // row event of the last node row only from that column, and the flush waits for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       px_valid       <= 1'b0;
@@ -176,7 +178,7 @@ module dhz_frame
       px_pass        <= ~clean_next;
       ev_frame_start <= start;
       ev_size_change <= start & size_change;
-      ev_frame_end   <= frame_end;
+      ev_frame_end   <= frame_end & last_col;
       err_event      <= {window_underrun, early_frame, short_frame, line_error};
     end
   end
