@@ -125,7 +125,11 @@ input port to an output port without one.
 
 ``rst_n``, ``presetn``, ``test_mode`` and ``scan_en`` are asynchronous or
 static inputs. ``test_mode`` and ``scan_en`` must be held low in functional
-use. The scan ports are timed in the shift mode only.
+use. The scan ports are timed in both modes, against the clock of their
+chain. In the func mode ``scan_in`` and ``scan_out`` have the pixel budgets
+(3.75 ns and 3.35 ns outside), and the path from the last flop of each chain
+to ``scan_out`` is timed at the functional period. In the shift mode both
+have 10 ns outside, a quarter of the 40 ns shift period.
 
 Outline and pins
 ----------------
@@ -246,8 +250,9 @@ Software changes the configuration as follows:
    again.
 4. The new configuration is used from the first ``vi_sof`` sampled at least 12
    ``clk`` cycles plus 4 ``pclk`` cycles (180 ns at 120 MHz, 160 ns at
-   150 MHz) after the commit completes. A frame that starts within that
-   window uses either the old or the new configuration, never a mixture.
+   150 MHz) after the commit completes. A frame that starts between the end
+   of the commit's setup phase and that time uses either the old or the new
+   configuration, never a mixture.
 
 Writes change only the APB registers until the next commit. A new frame size
 restarts the sequence of frames 0, 1 and 2 described above.

@@ -55,14 +55,16 @@ zero and ignore writes.
 
 An access to an address outside the map completes with ``apb_pslverr`` high,
 reads zero and changes nothing. A write outside a field's range completes with
-``apb_pslverr`` high and leaves the register unchanged.
+``apb_pslverr`` high and leaves the register unchanged. A write to a read-only
+register completes without error and changes nothing. A read of ``COMMIT``
+returns zero and commits nothing.
 
 Registers
 ---------
 
-=========== ============= ====== ============ ================================================
+=========== ============= ====== ============ ============================================================
 Address     Name          Access Reset        Fields
-=========== ============= ====== ============ ================================================
+=========== ============= ====== ============ ============================================================
 0x000       ID            RO     0x44485A01   block identifier and version
 0x004       CTRL          RW     0x00000001   0 ENABLE (recovery on)
 0x008       FRAME_SIZE    RW     0x03C00500   10:0 WIDTH, 25:16 HEIGHT
@@ -76,9 +78,9 @@ Address     Name          Access Reset        Fields
 0x030       COMMIT        WO     n/a          any write commits the configuration
 0x040       STATUS        RO     0x00000000   0 BUSY, 1 CLK_READY, 2 RECOVERING, 3 AF_VALID
 0x044       FRAME_COUNT   RO     0x00000000   31:0 frames accepted since rst_n
-0x048       AIRLIGHT      RO     0x00000000   29:20 R, 19:10 G, 9:0 B of Af
+0x048       AIRLIGHT      RO     0x00000000   29:20 R, 19:10 G, 9:0 B of Af, zero while AF_VALID is clear
 0x04C       ERRORS        RW1C   0x00000000   0 LINE, 1 SHORT, 2 EARLY, 3 WINDOW
-=========== ============= ====== ============ ================================================
+=========== ============= ====== ============ ============================================================
 
 Field ranges, checked on every write:
 
@@ -100,13 +102,21 @@ Reading a configuration register returns the written value, committed or not.
 
 STATUS fields:
 
-* BUSY: a configuration transfer to the clk side is under way
-* CLK_READY: the clk side is out of reset and holds a fresh configuration
-* RECOVERING: the current frame is being recovered
+* BUSY: a configuration transfer to the clk side is under way. It clears at
+  most 8 ``clk`` cycles plus 6 ``pclk`` cycles after a commit completes, with
+  ``rst_n`` released.
+* CLK_READY: the clk side is out of reset and holds a fresh configuration. It
+  is set at most 12 ``clk`` cycles plus 10 ``pclk`` cycles after the release
+  of ``rst_n``, with ``pclk`` running and ``presetn`` released.
+* RECOVERING: the current frame, or in the blanking the last frame, started
+  with recovery on. A line or window error later in the frame does not clear
+  it.
 * AF_VALID: the filtered atmospheric light holds a value
 
-BUSY and CLK_READY are read directly on the pclk side. RECOVERING, AF_VALID,
-FRAME_COUNT, AIRLIGHT and the error flags come with the status snapshot.
+The reset value of STATUS holds only for RECOVERING and AF_VALID. BUSY and
+CLK_READY are read directly on the pclk side, so ``presetn`` alone does not
+clear them. RECOVERING, AF_VALID, FRAME_COUNT, AIRLIGHT and the error flags
+come with the status snapshot.
 
 Requests that meet
 ------------------

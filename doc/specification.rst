@@ -238,13 +238,17 @@ A line error or window error ends recovery for the rest of the frame. The
 pixel at which the error is found (the pixel with the early ``vi_eol``, the
 pixel at column ``W-1`` without one, or the pixel whose taps are missing) and
 every later pixel of the frame pass through unchanged, with their own marks.
-After a line that ran long, the block ignores further pixels until the next
+An early ``vi_eol`` ends its line, and the next pixel starts the next line. A
+line that runs long ends at its pixel ``W-1``. On line ``H-1`` either one ends
+the frame, so the next ``vi_sof`` raises no short-frame error. After a long
+line before line ``H-1``, the block ignores further pixels until the next
 ``vi_sof``, and because that frame never reached its last line, the next
-``vi_sof`` also raises a short-frame error. Each error sets its flag in the
-``ERRORS`` register. A frame with a line, short or window error is an errored
-frame for the sequence above. An early frame is not an errored frame itself.
-The frame whose flush it cut short loses its set and its ``Af`` update, so the
-early frame passes through and the one after it can be recovered.
+``vi_sof`` also raises a short-frame error. A line cut short by a ``vi_sof``
+is no line error. Each error sets its flag in the ``ERRORS`` register. A frame
+with a line, short or window error is an errored frame for the sequence above.
+An early frame is not an errored frame itself. The frame whose flush it cut
+short loses its set and its ``Af`` update, so the early frame passes through
+and the one after it can be recovered.
 
 ``FRAME_COUNT`` counts accepted frames, the current one included.
 
@@ -258,8 +262,8 @@ the pending bank on the clk side. At every accepted ``vi_sof`` the pending
 bank is copied into the active bank, which the frame uses from its first
 pixel. A commit therefore takes effect at the first ``vi_sof`` that the block
 samples at least 12 clk cycles plus 4 pclk cycles after the commit's access
-phase completes. A frame that starts between the completion of the commit and
-that time may use either configuration.
+phase completes. A frame that starts between the end of the commit's setup
+phase and that time may use either configuration.
 
 A commit that arrives while a transfer is still under way waits with
 ``apb_pready`` low until that transfer ends. A commit while the clk side is in
@@ -282,17 +286,28 @@ refinement, ``Af``, the coefficient set, the pending and active banks (to the
 defaults) and the status counters. The output is low from the assertion on.
 After release the clk side asks the pclk side for a fresh copy of the hold
 bank and ignores ``vi_sof`` until that copy has reached the pending bank; the
-first accepted frame is then frame 0. The APB registers and the hold bank keep
-their values.
+first accepted frame is then frame 0. The APB registers, ``ERRORS`` and the
+hold bank keep their values. While ``rst_n`` is low, ``CLK_READY`` reads 0 from
+two pclk cycles after the assertion, and the registers that come with the
+status snapshot keep the last one. Until ``CLK_READY`` is set again, a commit
+may be refused as in reset.
 
-``presetn`` alone clears the APB registers to their defaults. The hold bank
-has no reset; after release the pclk side loads it with the defaults as soon
-as no transfer is under way, and transfers it to the clk side, where it takes
-effect at a frame start as after a commit. The pixel stream runs on without a
-break. The status registers read zero until the next status transfer.
+``presetn`` alone clears the APB registers to their defaults and clears
+``ERRORS``. The hold bank has no reset; after release the pclk side loads it
+with the defaults as soon as no transfer is under way, and transfers it to the
+clk side. The defaults take effect as after a commit, at the first ``vi_sof``
+that the block samples at least 12 clk cycles plus 10 pclk cycles after the
+release. The pixel stream runs on without a break. The registers that come
+with the status snapshot read zero until the next status transfer. A flag
+raised during ``presetn``, or in the 20 pclk cycles before it, may be set
+after the release.
 
 An APB access whose setup phase fell in the last cycle of ``presetn``'s
 synchronizer is answered with one wait state.
+
+``pclk`` may stop while the pixel stream runs. The pixel path runs on, and
+from 20 pclk cycles after ``pclk`` restarts, the status registers are again at
+most 20 pclk cycles old.
 
 Status
 ------
