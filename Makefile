@@ -159,10 +159,12 @@ check-function:
 check-fullsize:
 	tests/run_fullsize.sh
 
-# The block bench with its internal monitors, then the unit benches.
+# The block bench with its internal monitors, the unit benches, then the
+# frame-end bench at window depths 16 and 48.
 check-bench:
 	tests/run_bench.sh
 	tests/run_unit.sh
+	tests/run_frame_end.sh
 
 # LAYOUT PICTURE
 PICTURE_DB ?= $(BUILD)/3_3_detail_place.odb

@@ -104,7 +104,7 @@ installs Icarus Verilog and NumPy where they are missing.
 | `make` | every stage to GDS at 6.666 ns, then the hand-off views into `build/dhz/handoff` |
 | `make signoff` | `make`, the sign-off command for both grades with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, strict antenna check, hand-off views; fails if any part fails |
 | `make handoff`, `make check-handoff` | the hand-off views (SDC of both grades) and their checks |
-| `make check-bench` | the eleven bench runs on the RTL with the internal monitors, and the unit benches of the divider and the grid store, with Verilator |
+| `make check-bench` | the eleven bench runs on the RTL with the internal monitors, the unit benches of the divider and the grid store, and the frame-end bench (line H-1 ended by an early `vi_eol`, then a normal frame, and an early frame as control) at window depths 16 and 48, with Verilator |
 | `make check-fullsize` | four 1280 x 960 frames at camera timing, bit-exact |
 | `make check-memtest` | the memory test through the pixel path (about 5 minutes) |
 | `make check-function` | `signoff run --only lock,design,bench,coverage,mutants` for `dhz` and `--only lock,design,bench` for `dhz150` |
