@@ -7,11 +7,11 @@ formatter at its east edge, flop to flop on the shared pixel clock. Software
 reaches it over APB at the south edge. The block is delivered as a hard macro
 with the views listed at the end of these notes.
 
-The figures of these notes come from run rel-12, the release run of the
-release 1.3 candidate, unless a section names another run. Release 1.3 is
-not signed off yet (the README gives its state); its next release run
-repeats rel-12 through detailed placement and can differ in small ways
-after it, so the views and figures of that run replace these.
+The figures of these notes come from run rel-16, ``make signoff`` from a
+clean checkout of commit 9e96e98, unless a section names another run. Its
+layout is the one that the block hands to chip integration, and the
+delivered views are made from its final database. Release 1.3 is not signed
+off yet (its state is in Odivelas-DHZ, Status).
 
 Clocks
 ------
@@ -33,25 +33,25 @@ assumption about their phase. ``clk`` is also the pixel clock of the tone
 mapper and the formatter. Inside the block the insertion delay on ``clk`` is at
 most 2.7 ns to every flop and macro clock pin, the same as in those two
 neighbours, so the chip balances the three blocks at their clock pins. In the
-release 1.3 layout (run rel-12) it is 0.784 to 2.373 ns at the slow corner,
-with a mean of 1.970 ns at the registers (release 1.2, run rel-9: 1.040 to
+delivered layout (run rel-16) it is 0.803 to 2.338 ns at the slow corner,
+with a mean of 1.967 ns at the registers (release 1.2, run rel-9: 1.040 to
 2.285 ns). The earliest sinks are the SRAM clock pins. The insertion does
 not depend on the grade. The Liberty arcs include this insertion delay.
 
 Each SRAM's clock pin leads its own capture registers by what its read
-needs; the insertion script reports it (slow corner, run rel-12):
+needs; the insertion script reports it (slow corner, run rel-16):
 
 ====== ============ ================= ========= ============= ===========
 Macro  Clock (ns)   Capture, earliest Lead (ns) Read slack    Lead needed
 ====== ============ ================= ========= ============= ===========
-GS0    0.794        1.998             1.204     0.387         0.817
-GS1    0.784        1.989             1.205     0.388         0.817
-GS2    0.859        2.094             1.234     0.429         0.805
-GS3    0.917        2.147             1.230     0.426         0.804
-GS4    1.263        2.361             1.098     0.308         0.789
-ST     1.135        1.980             0.845     1.398         none
-RB0    1.874        2.122             0.249     0.742         none
-RB1    1.577        2.024             0.447     0.924         none
+GS0    0.812        2.013             1.201     0.384         0.817
+GS1    0.803        2.003             1.199     0.384         0.815
+GS2    0.879        2.115             1.237     0.430         0.807
+GS3    0.905        2.142             1.237     0.432         0.805
+GS4    1.234        2.327             1.093     0.302         0.791
+ST     1.164        2.010             0.846     1.400         none
+RB0    1.831        2.075             0.244     0.735         none
+RB1    1.551        2.004             0.453     0.928         none
 ====== ============ ================= ========= ============= ===========
 
 The leads are inside the block and change nothing at its pins.
@@ -191,12 +191,12 @@ sized for a bound of 0.38 W at 120 MHz, which scales to about 0.48 W at
 at the 120 MHz bound and about 43 mV at the 150 MHz bound, more than the
 block's whole allowance. The chip's TopMetal2 straps must therefore cross the
 block at most 500 um apart, which keeps that part under 4.5 mV at either
-grade. At 150 MHz the power of the sustained workload is 54.00 mW at the
-typical corner (43.36 mW at 120 MHz), and the block's own static drop is
-then at most 0.130% (1.56 mV) on either rail (sign-off run rel-12 of
-``dhz150``; 0.104%, 1.25 mV, at 120 MHz). At 150 MHz the clock network
-takes 25.08 mW, the registers 20.34 mW, the logic 8.37 mW and the SRAMs
-0.21 mW; at 120 MHz 20.16, 16.33, 6.70 and 0.17 mW (record rel-12 gives the
+grade. At 150 MHz the power of the sustained workload is 54.35 mW at the
+typical corner (43.63 mW at 120 MHz), and the block's own static drop is
+then at most 0.127% (1.52 mV) on either rail (sign-off run rel-16 of
+``dhz150``; 0.101%, 1.22 mV, at 120 MHz). At 150 MHz the clock network
+takes 25.20 mW, the registers 20.28 mW, the logic 8.66 mW and the SRAMs
+0.21 mW; at 120 MHz 20.25, 16.27, 6.94 and 0.17 mW (record rel-16 gives the
 split by unit). Release 1.2 (run rel-9) drew 70.51 mW at 150 MHz and
 56.84 mW at 120 MHz. The plan derives the grid, section Power grid.
 
@@ -271,7 +271,7 @@ Chains                             Clock    Ports
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz
 at most. ``test_mode`` holds both reset synchronizers released and both clock
-gates open. In the final layout (run rel-12) chains 0 to 8 hold 561 or
+gates open. In the final layout (run rel-16) chains 0 to 8 hold 561 or
 562 flops each and chain 9 holds 506, 5,557 scan flops in all. The
 hand-off file ``dhz_scan_chains.csv`` gives every chain's flops in shift
 order, generated from the final database, and ``make check-scan`` shifts a
@@ -527,7 +527,7 @@ edges and on Metal3 at the east and west edges. ``VDD`` and ``VSS`` are the
 The writer gives no antenna figures, so the hand-off step adds them to each
 signal pin: the sums of ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` over the
 cell pins on the pin's net, taken from the cells' LEF (94 inputs with a
-gate, 171 pins with diffusion in run rel-12).
+gate, 171 pins with diffusion in run rel-16).
 
 In ``dhz_pins.csv`` the pins of an edge are numbered from its south-west end,
 with x rising on the north and south edges and y rising on the east and west
@@ -566,13 +566,13 @@ models therefore hold nominal delays of the block at each corner:
 ``rst_n`` and ``presetn`` have a setup arc from their 8.333 ns bound and no
 hold arc.
 
-Clock insertion in the models (run rel-12, release 1.3 layout):
+Clock insertion in the models (run rel-16):
 
 ======== ================== ==================
 Clock    Slow, min to max   Fast, min to max
 ======== ================== ==================
-``clk``  0.71 to 2.23 ns    0.31 to 0.98 ns
-``pclk`` 0.66 to 0.99 ns    0.30 to 0.45 ns
+``clk``  0.73 to 2.19 ns    0.32 to 0.97 ns
+``pclk`` 0.67 to 1.24 ns    0.30 to 0.55 ns
 ======== ================== ==================
 
 The ``pclk`` insertion is longer than in release 1.2 (0.44 to 0.58 ns at
@@ -582,18 +582,18 @@ sit behind a clock gate of their own.
 The models carry no on-chip variation of the block's own clock tree and
 paths. Under the port budgets of these notes, a model gives more slack than
 sign-off does. The figures below are the model's slack less the worst
-sign-off slack of each port (run rel-12). A positive
+sign-off slack of each port (run rel-16). A positive
 figure means the model is optimistic.
 
 ================= ================== ================== ================== ==================
 Ports             Slow setup         Slow hold          Fast setup         Fast hold
 ================= ================== ================== ================== ==================
-pixel inputs      +234 to +255 ps    +205 to +230 ps    +102 to +108 ps    +95 to +101 ps
-pixel outputs     +54 to +64 ps      -13 to -3 ps       +20 to +24 ps      -3 to +0.2 ps
-APB inputs        +153 to +376 ps    +70 to +140 ps     +61 to +135 ps     +37 to +59 ps
-APB outputs       +93 to +106 ps     -38 to -28 ps      +32 to +36 ps      -10 to -7 ps
-scan inputs       +68 to +257 ps     +134 to +250 ps    +33 to +107 ps     +55 to +106 ps
-scan outputs      +80 to +134 ps     +0.7 to +47 ps     +29 to +47 ps      +3 to +18 ps
+pixel inputs      +214 to +258 ps    +192 to +225 ps    +91 to +109 ps     +90 to +99 ps
+pixel outputs     +56 to +65 ps      -10 to -2 ps       +21 to +25 ps      -2 to +2 ps
+APB inputs        +126 to +343 ps    +72 to +147 ps     +56 to +130 ps     +35 to +63 ps
+APB outputs       +96 to +111 ps     -49 to -36 ps      +30 to +35 ps      -13 to -9 ps
+scan inputs       +73 to +271 ps     +142 to +263 ps    +37 to +111 ps     +55 to +111 ps
+scan outputs      +78 to +147 ps     -0.4 to +41 ps     +28 to +48 ps      +5 to +17 ps
 ================= ================== ================== ================== ==================
 
 The chip must hold this margin at the block's ports when it times them with
@@ -655,20 +655,20 @@ The last two checks tie the models to sign-off through one STA in which only
 the driving cells and the derates differ. The check also writes the model's
 slack against sign-off for each port, which gives the table above.
 
-Results on run rel-12:
+Results on run rel-16:
 
 ========================= =================================== ===================================
 Check                     Slow                                Fast
 ========================= =================================== ===================================
-model against STA         332 arcs, worst 0.93 ps             332 arcs, worst 0.76 ps
-STA against sign-off      314 slacks on 162 ports, 0.00 ps    316 slacks on 163 ports, 0.00 ps
+model against STA         332 arcs, worst 0.88 ps             332 arcs, worst 0.77 ps
+STA against sign-off      315 slacks on 160 ports, 0.00 ps    315 slacks on 160 ports, 0.00 ps
 ========================= =================================== ===================================
 
-Both tables above come from the views of run rel-12: the insertion from the
+Both tables above come from the views of run rel-16: the insertion from the
 Liberty's clock tree path arcs, and the slack by port class from the check's
 per-port listing (``check/model_against_signoff_CORNER.tsv``), whose widest
-figures are setup +54.1 to +376.0 ps and hold -38.0 to +250.1 ps at the slow
-corner, and setup +20.2 to +135.0 ps and hold -9.8 to +106.0 ps at the fast
+figures are setup +55.9 to +342.9 ps and hold -48.6 to +262.8 ps at the slow
+corner, and setup +20.9 to +129.7 ps and hold -12.5 to +110.5 ps at the fast
 corner. Release 1.2's views (run rel-9) gave setup +57.8 to +310.8 ps and
 hold -24.0 to +223.2 ps at the slow corner.
 
@@ -693,7 +693,7 @@ shift mode does not use.
 Not checked
 -----------
 
-The release sign-off (run rel-12) judges the one layout in both
+The release sign-off (run rel-16) judges the one layout in both
 configurations, ``dhz`` and ``dhz150``. These parts lie outside what its
 checks and the project's own scripts cover:
 
@@ -701,11 +701,11 @@ checks and the project's own scripts cover:
   pins and the metal around them are checked.
 - The kit's density rules were not run. The extra DRC rules are left out of
   the sign-off configuration, as at a release of this size. They ran on the
-  release 1.3 layout with no marker (run drc-extra-5).
+  layout of rel-16 with no marker (run drc-extra-6).
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0,
   do not compare ``scan_out``, and rest 8 of 18,973 compare points (the
   luma bits of ``u_luma``) on 20,000 random cycles rather than a proof
-  (run rel-12).
+  (run rel-16).
 - Capture with ``test_mode`` high is not timed as a mode of its own.
 - Power comes from activity without cell delays, so glitch power is left out.
   The IR drop is static, with ideal supplies at the block's TopMetal1 pins.

@@ -8,8 +8,8 @@ that grid with a guided filter, and recover every pixel of the following frame
 from the refined grid. The block is one flat level, ``dhz``, on IHP SG13G2,
 with eight SRAM macros. One layout is signed off at two speed grades at the
 slow corner (1.08 V, 125 C), as ``dhz`` at 120 MHz and as ``dhz150`` at
-150 MHz. It has 44,338 logic cells after synthesis and 55,251 standard cells
-after placement and repair (run rel-9).
+150 MHz. It has 41,195 logic cells after synthesis and 51,691 standard cells
+after placement and repair (run rel-16).
 
 We keep the block flat. A flat OpenROAD run of this size fits the machine, and
 one level needs no abstracts and no split of budgets between levels.
@@ -862,14 +862,15 @@ on a fresh extraction scaled per corner as sign-off scales it:
   round and 180 in the second in rel-9). No other register is skewed. The
   refinement multiplier, which needed six such buffers in release 1.1, has a
   cycle of its own. Since release 1.3 the tree builds each SRAM's lead over
-  its capture registers (section SRAM leads), and rel-11 and rel-12 skewed
-  none.
+  its capture registers (section SRAM leads), and the rel-16 layout has no
+  skew buffer.
 * an SRAM input over 90% of its view's slew limit at the slow corner (0.5952
   ns) gets a ``sg13g2_buf_4`` just outside the macro's halo in front of the
   pin. rel-11 failed sign-off on two such inputs (GS0 ``A_DIN[14]``,
   0.618 ns), which the earlier rule left to the macro's own limit; on its
-  routed database the rule finds those two and two more. In rel-12 it
-  buffered four, GS0 ``A_DIN[13]`` at 0.777 ns the worst.
+  routed database the rule finds those two and two more. In rel-16 no SRAM
+  input needs the buffer, and the worst reads 0.527 ns at sign-off (GS3
+  ``A_DIN[14]``).
 * a signal net with a standard-cell pin over 95% of the slew limit, or over
   a capacitance limit, gets a ``sg13g2_buf_4`` beside its driver that takes
   over its loads. In route-150-2 one store AND-OR output, a
@@ -889,7 +890,9 @@ on a fresh extraction scaled per corner as sign-off scales it:
   ``check_antennas`` read 136.40, 1.52 times less, so since commit f0b00c9
   the share of an SRAM pin is 50%. Since commit baffba2 the margin is also
   judged again after each round's detailed route, and diodes are added and
-  routed until no pin is over its share (records rel-12 and eco-14).
+  routed until no pin is over its share (records rel-12 and eco-14). In
+  rel-16, 22 of the 41 margin diodes sit on SRAM pins, no pin is over its
+  share after routing, and the strict antenna check passes.
 * every input port that drives a gate gets a diode beside its pin, so that
   the chip's wire to the pin cannot charge the gates behind it.
 
@@ -970,11 +973,12 @@ Corrected size at release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sheet's estimate is about 31,000 standard cells. With ``WINDOW_DEPTH``
-at 16, the end of its range, the release 1.3 RTL gives 41,282 logic cells
+at 16, the end of its range, the release 1.3 RTL gave 41,282 logic cells
 after synthesis and 50,843 placed cells (sign-off figures ``logic_cells``
-and ``placed_cells`` of the release run rel-12; rel-11 placed 50,638), so
-the corrected planned size is about 41,300 cells after synthesis and 50,800
-placed, as the specification (Size) states. By unit, from the same
+and ``placed_cells`` of run rel-12), so the corrected planned size is about
+41,300 cells after synthesis and 50,800 placed, as the specification (Size)
+states. The layout of rel-16 has 41,195 and 51,691, within 2% of it. By
+unit, from the same
 synthesis settings with the hierarchy kept (``make area-tables``, record
 area-1; not optimized across units, so its total is higher):
 
@@ -996,7 +1000,7 @@ top, reset synchronizers, gates     150       2,940
 sum                                 42,806    619,772
 =================================== ========= ==================
 
-Placement adds about 9,500 cells to the flat netlist: scan and tie cells,
+Placement adds about 9,500 to 10,500 cells to the flat netlist: scan and tie cells,
 the clock tree, repair, hold buffers and antenna diodes.
 
 Area and power recovery (release 1.3)
@@ -1008,11 +1012,11 @@ the outline, pins, macros, function and latency of release 1.2, to be
 signed off in both configurations, and recovers area and power at their
 cause. Its first release run (rel-11) failed sign-off only on the slew at
 two SRAM data inputs, which the ECO stage now buffers (section Closure). The
-release run rel-12, ``make signoff`` from a clean checkout of b549fdc, gives
-SIGNOFF PASS in both configurations, but the project's strict antenna check
-fails on one gate inside GS2 (206.98 against 200), behind an SRAM input
-whose antenna ratio the macro's abstract understates by a factor of 1.52
-(section Closure). Release 1.3 is therefore not signed off yet.
+current layout is that of run rel-16, ``make signoff`` from a clean checkout
+of 9e96e98, whose RTL raises ``ev_frame_end`` only when line H-1 reaches
+column W-1. It gives SIGNOFF PASS in both configurations, and the project's
+strict antenna check passes on it (section Closure). Release 1.3 is not
+signed off yet.
 
 The area by unit and cell class (record area-1) showed flops at 43% of the
 synthesized area, and 2,863 of the 5,557 flops with a load enable, each bit
@@ -1028,9 +1032,18 @@ wide multiplies are already split into byte products, and is not used.
 
 Each SRAM's clock leads its own capture registers by what its read needs,
 built in the tree (section SRAM leads), so the ECO stage skews no capture
-register. The figures of the layout are in the runs table (rel-12).
-Against rel-9 the routed cell area fell by 25,768 um2, to 839,160 um2, and
-the power of the sustained workload at 150 MHz by 23.4%, to 54.00 mW
-(43.36 mW at 120 MHz); the clock network fell from 33.91 to 25.08 mW and
-the registers from 27.81 to 20.34 mW. Setup at 150 MHz is +0.308 ns, on the
-read of GS4 into its capture registers.
+register. The figures of the layout are in the runs table (rel-16).
+
+The routed cell area is 849,841 um2, 15,087 um2 below rel-9's 864,928 um2.
+The release 1.3 goal of at least 23,100 um2 below rel-9 (Design review,
+Review of the area and power recovery) is therefore missed on rel-16. The
+earlier layout of rel-12 met it at 25,768 um2. The difference lies in more
+repair at global route, with 1,346 buffers inserted and 1,620 cells resized
+against 900 and 1,297 in rel-12, and in 1,080 um2 more synthesized area
+(612,235 against 611,155 um2, a starting utilization of 52.99%).
+
+The power of the sustained workload at 150 MHz is 54.35 mW, 22.9% below
+rel-9's 70.51 mW (43.63 mW at 120 MHz). The clock network takes 25.20 mW
+against 33.91 mW in rel-9, and the registers 20.28 against 27.81 mW. Setup
+at 150 MHz is +0.073 ns (+1.740 ns at 120 MHz), on the refinement's phase
+counter into its accumulator ``acc_b``, the path that rel-9 had.

@@ -36,3 +36,10 @@ diodes keep being joined too high stops the stage.
 
 The second round, the final stage and the strict antenna check had not
 ended when this record landed; their result is not known here.
+
+The final stage reached setup +0.306 ns at the slow corner and hold +0.052
+ns at the fast corner, with no pin over its share after either round's
+routing. The strict antenna check was still running when the session ended,
+and the machine that held the database was replaced before it could be
+read, so eco-15 has no strict antenna result. rel-16 shows the share of
+f0b00c9 on a layout of its own, where the strict antenna check passes.

@@ -58,6 +58,9 @@ rel-12        make signoff, antenna  b549fdc    0.308  0      0.051    0        
 drc-extra-5   extra DRC rules        b549fdc    n/a    n/a    n/a      n/a       0     n/a     n/a
 eco-14        ECO, antenna (fails)   baffba2    0.308  0      0.051    0         0     see rec see rec
 eco-15        ECO (unfinished)       f0b00c9    n/a    n/a    n/a      n/a       n/a   n/a     n/a
+frame-end-1   frame-end bench        see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
+rel-16        make signoff, PASS     9e96e98    0.073  0      0.046    0         0     849,841 51,691
+drc-extra-6   extra DRC rules        9e96e98    n/a    n/a    n/a      n/a       0     n/a     n/a
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -178,4 +181,21 @@ an SRAM pin (record ``eco-14.rst``).
 
 ``eco-15`` repeats the ECO stage on rel-12's routed database with the SRAM
 pins' antenna share of f0b00c9; it had not ended when its record landed
-(record ``eco-15.rst``).
+(record ``eco-15.rst``), and its strict antenna check never finished, since
+the machine that held its database was replaced. rel-16 shows the share on
+a layout of its own.
+
+``frame-end-1`` is the frame-end bench on the RTL before and after the fix of
+9e96e98: every case raises EARLY before it, and both window depths pass
+with it (record ``frame-end-1.rst``).
+
+``rel-16`` is ``make signoff`` from a clean checkout of 9e96e98, the frame-end
+fix on the release 1.3 RTL with the flow inputs of f0b00c9. Both
+configurations give SIGNOFF PASS and every own script passes, the strict
+antenna check among them; its record commit is 5109ba7. Its WNS is that of
+``dhz150`` (``dhz`` has +1.740 ns). Its routed cell area is 15,087 um2
+below rel-9's, short of the release 1.3 goal, and ``signoff run --release``
+passed on its record commit for both (record ``rel-16.rst``).
+
+``drc-extra-6`` ran the kit's extra DRC rules on rel-16's layout (record
+``drc-extra-6.rst``).

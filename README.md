@@ -7,7 +7,7 @@ of the next frame from the refined grid, one pixel a clock. It is one flat
 block, `dhz`, on IHP SG13G2 with eight SRAM macros, between the tone mapper
 (west) and the output formatter (east), with an APB port on its own clock.
 
-![Routed layout, run rel-12](runs/routed.png)
+![Routed layout, run rel-16](runs/routed.png)
 
 Release 1.2 is commit 2707bcb (RTL freeze e11026b), signed off at both
 speed grades on one layout: `make signoff` from a clean checkout (runs rel-9
@@ -17,62 +17,64 @@ period 6.666 ns), and every own script passes. `signoff run --release`
 passes for both configurations on 2707bcb. Release 1.1 (commit 4b2a63a, run
 rel-7) stays recorded in `runs/`.
 
-Main now holds release 1.3, which is not signed off yet: a new RTL freeze
-(a73ee51) that puts 1,575 rarely loaded register bits behind clock gates of
-their own, a clock tree that gives each SRAM the lead over its own capture
-registers that its read needs, and an ECO stage that buffers SRAM inputs
-near their slew limit. Its release run rel-12 (`make signoff` from a clean
-checkout of b549fdc; record commit 8082583) gives SIGNOFF PASS for both
-configurations, and `signoff run --release` passes for both on 8082583,
-but one own script fails: the strict antenna check reads a cumulative
-ratio of 206.98 against 200 at a gate inside grid store GS2, on the net of
-its `A_ADDR[5]`, where `check_antennas` reads 136.40, under the ECO's
-share of 140 for an SRAM pin. The ECO stage now gives every SRAM input over
-50% of the limit a diode (commit f0b00c9) and judges the margin again after
-each routing (commit baffba2). The next release run from a clean checkout
-decides release 1.3.
+Main holds the release 1.3 candidate, which is not named a release yet.
+Its RTL is the 1.3 freeze (a73ee51), which puts 1,575 rarely loaded
+register bits behind clock gates of their own, with one later fix
+(9e96e98): the frame end event now comes only when line H-1 reaches column
+W-1, so a frame whose last line ends with an early `vi_eol` no longer
+leaves the refinement flush waiting and the next frame is not counted as
+early. The clock tree gives each SRAM the lead over its own capture
+registers that its read needs, and the ECO stage buffers SRAM inputs near
+their slew limit and puts a diode on every SRAM input over half the
+antenna limit. Its run rel-16 (`make signoff` from a clean checkout of
+9e96e98, record commit 5109ba7) gives SIGNOFF PASS for both configurations,
+and every own script passes, the strict antenna check among them, and
+`signoff run --release` passes for both on the record commit. The
+routed cell area of rel-16 is 15,087 um2 below rel-9's, short of the 23,100
+um2 that release 1.3 asks for (rel-12, on the RTL before the fix, was
+25,768 um2 below), so release 1.3 is not named.
 
 ## Targets and results
 
 Release 1.2 figures are from run rel-9 (commit 2707bcb, record
-`runs/rel-9.rst`); release 1.3 figures from its release run rel-12 (commit
-b549fdc, record commit 8082583, record `runs/rel-12.rst`), for each
-configuration on its one layout.
+`runs/rel-9.rst`); main's figures from run rel-16 (commit 9e96e98, record
+commit 5109ba7, record `runs/rel-16.rst`), for each configuration on its one
+layout.
 
-| Target | Required | 1.2, 150 MHz (rel-9) | 1.2, 120 MHz (rel-9) | 1.3, 150 MHz (rel-12) | 1.3, 120 MHz (rel-12) | State |
+| Target | Required | 1.2, 150 MHz (rel-9) | 1.2, 120 MHz (rel-9) | main, 150 MHz (rel-16) | main, 120 MHz (rel-16) | State |
 |---|---|---|---|---|---|---|
-| clk setup, slow corner, 5% OCV | 6.666 / 8.333 ns, 0.25 ns uncertainty | WNS +0.047 ns, TNS 0 | WNS +1.714 ns, TNS 0 | WNS +0.308 ns, TNS 0 | WNS +1.975 ns, TNS 0 | met |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.052 ns (fast) | +0.052 ns | +0.051 ns (fast) | +0.051 ns | met |
+| clk setup, slow corner, 5% OCV | 6.666 / 8.333 ns, 0.25 ns uncertainty | WNS +0.047 ns, TNS 0 | WNS +1.714 ns, TNS 0 | WNS +0.073 ns, TNS 0 | WNS +1.740 ns, TNS 0 | met |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.052 ns (fast) | +0.052 ns | +0.046 ns (fast) | +0.046 ns | met |
 | pclk, shift mode | 20 ns, 40 ns | met | met | met | met | met |
-| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.226 ns | the same | met; port register skew 0.195 ns | the same | met |
-| clock insertion on clk (own check) | at most 2.7 ns | 2.285 ns | the same layout | 2.373 ns | the same layout | met |
-| SRAM lead over its capture registers (own check) | at least what its read needs | not checked; 453 ECO skew buffers on 273 capture registers | the same | 1.10 to 1.23 ns on the grid store against 0.79 to 0.82 ns needed; no skew buffer | the same | met |
-| register clock-pin slew, typical | at most 150 ps | 64 ps | 64 ps | 96 ps | 96 ps | met |
-| slew, capacitance, fanout 8 | Liberty limits | met | met | met (four SRAM inputs buffered by the ECO) | met | met |
-| static IR drop | 3% per rail | 0.140% (1.68 mV) | 0.112% (1.35 mV) | 0.130% (1.56 mV) | 0.104% (1.25 mV) | met |
-| power, sustained workload, typical | 1.3: at most 63.45 mW at 150 MHz | 70.51 mW | 56.84 mW | 54.00 mW | 43.36 mW | met |
+| port budgets | in 3.75 ns, out 3.35 ns, APB 10 ns | met; port register skew 0.226 ns | the same | met; port register skew 0.264 ns | the same | met |
+| clock insertion on clk (own check) | at most 2.7 ns | 2.285 ns | the same layout | 2.338 ns | the same layout | met |
+| SRAM lead over its capture registers (own check) | at least what its read needs | not checked; 453 ECO skew buffers on 273 capture registers | the same | 1.09 to 1.24 ns on the grid store against 0.79 to 0.82 ns needed; no skew buffer | the same | met |
+| register clock-pin slew, typical | at most 150 ps | 64 ps | 64 ps | 95 ps | 95 ps | met |
+| slew, capacitance, fanout 8 | Liberty limits | met | met | met (no SRAM input needed the ECO's buffer) | met | met |
+| static IR drop | 3% per rail | 0.140% (1.68 mV) | 0.112% (1.35 mV) | 0.127% (1.52 mV) | 0.101% (1.22 mV) | met |
+| power, sustained workload, typical | 1.3: at most 63.45 mW at 150 MHz | 70.51 mW | 56.84 mW | 54.35 mW | 43.63 mW | met |
 | DRC (main deck), LVS, antennas | clean | clean | clean | clean | clean | met |
-| strict antenna check (own) | no marker | none | the same layout | one gate inside GS2 at 206.98 against 200 | the same layout | missed in rel-12 and eco-14, fix in f0b00c9 |
+| strict antenna check (own) | no marker | none | the same layout | none | the same layout | met |
 | latency, port to port | at most 20 cycles | 18 | 18 | 18 | 18 | met |
 | throughput, grid lag | 1000 pixels per 1000 cycles, 1 frame | 1000, 1 | 1000, 1 | 1000, 1 | 1000, 1 | met |
 | coverage, mutants | sign-off bars | lines 99.22%, branches 99.06%, mutants 28 of 30, control 16 of 20 | the same | lines 99.22%, branches 99.04%, mutants 28 of 30, control 17 of 20 | the same | met |
 | outline | 3,060,000 to 3,125,000 um2, 1.249 to 1.251 | 1965.60 x 1572.48 um, 3,090,867 um2, 1.2500 | the same | the same outline | the same | met |
-| starting utilization | at most 53.00% | 53.77% | the same | 52.95% (611,155 um2 of synthesized cells) | the same | met in 1.3 |
-| routed cell area (1.3) | 23,100 um2 below rel-9 | 864,928 um2 | the same | 839,160 um2 (25,768 less) | the same | met |
+| starting utilization | at most 53.00% | 53.77% | the same | 52.99% (612,235 um2 of synthesized cells) | the same | met in 1.3 |
+| routed cell area (1.3) | 23,100 um2 below rel-9 | 864,928 um2 | the same | 849,841 um2 (15,087 less) | the same | missed in rel-16 (rel-12 met it, 839,160 um2) |
 | scan | ten chains, by clock domain | 9 on clk, 1 on pclk, shifted on the final netlist | the same | the same chains (561, 562 and 506 flops), shifted | the same | met |
-| size | about 31,000 cells (sheet); corrected plan about 41,300 after synthesis, 50,800 placed | 44,338 logic cells, 55,251 placed | the same | 41,282 logic cells, 50,843 placed | the same | over the sheet, on the corrected plan |
+| size | about 31,000 cells (sheet); corrected plan about 41,300 after synthesis, 50,800 placed | 44,338 logic cells, 55,251 placed | the same | 41,195 logic cells, 51,691 placed | the same | over the sheet, on the corrected plan |
 
-Power at 150 MHz in rel-12 splits into 25.08 mW of clock network, 20.34 of
-registers, 8.37 of logic and 0.21 of macros (rel-9: 33.91, 27.81, 8.58 and
-0.21); at 120 MHz into 20.16, 16.33, 6.70 and 0.17 mW. The split by unit
-is in `runs/rel-12.rst`, the synthesized area by unit and cell class in
-`runs/area-1.rst`. In rel-12 the worst setup path at 150 MHz is the read of
-grid store GS4 into its capture register, and the worst hold path runs along
-the window's scan chain between two entry words
-(`runs/rel-12-worst-paths.txt`).
+Power at 150 MHz in rel-16 splits into 25.20 mW of clock network, 20.28 of
+registers, 8.66 of logic and 0.21 of macros (rel-9: 33.91, 27.81, 8.58 and
+0.21); at 120 MHz into 20.25, 16.27, 6.94 and 0.17 mW. The split by unit
+is in `runs/rel-16.rst`, the synthesized area by unit and cell class in
+`runs/area-1.rst`. In rel-16 the worst setup path at 150 MHz runs from the
+refinement's phase counter into its accumulator `acc_b`, and the worst hold
+path from an upsampler slope register into a window tap
+(`runs/rel-16-worst-paths.txt`).
 
 The kit's extra DRC rules, which the sign-off configuration leaves out, ran
-on the rel-12 layout with no marker (run drc-extra-5).
+on the rel-16 layout with no marker (run drc-extra-6).
 
 ## What is here
 
@@ -127,54 +129,57 @@ only when the content of its inputs changes.
 
 ## Status
 
-The RTL freeze of release 1.3 is commit a73ee51; release 1.2's was e11026b
-and release 1.1's 0177ee9. The outline is fixed in the flow settings
-(`DIE_AREA`, `CORE_AREA`), as derived in the plan (Floorplan) at the release
-1.1 freeze, and every later release keeps it.
+The RTL freeze of release 1.3 is commit a73ee51, and main's RTL adds the
+frame-end fix of 9e96e98; release 1.2's freeze was e11026b and release
+1.1's 0177ee9. The outline is fixed in the flow settings (`DIE_AREA`,
+`CORE_AREA`), as derived in the plan (Floorplan) at the release 1.1 freeze,
+and every later release keeps it.
 
-Done on main for release 1.3 (figures of rel-12): the baseline rebuild of
+Done on main for release 1.3 (figures of rel-16): the baseline rebuild of
 release 1.2 from its own commit (rel-10, every sign-off figure equal to
 rel-9's); the area and power tables by unit and class (`make area-tables`,
 `flow/scripts/power_units.py`); clock gates for 1,575 rarely loaded register
-bits, which took the synthesized area to 611,155 um2 (52.95% at the start,
-the floorplan check now failing above 53.00% and more than half a point
-below), the routed cell area 25,768 um2 below rel-9 and the power at
-150 MHz from 70.51 to 54.00 mW; each SRAM's capture registers on a root of
-their own and each SRAM's lead set from its read's slack, reported and
-checked by the insertion script (seen to fail on rel-9's routed database,
-record `leads-1`), so that the ECO stage skewed no capture register; an
-ECO buffer in front of each SRAM input over 90% of its view's slew limit
-(rel-11 failed sign-off on two such inputs); no spare cells; the review
-rows A1 to A7; SIGNOFF PASS for both configurations in the release run
-rel-12, and `signoff run --release` passing on both; the extra DRC rules on
-its layout (drc-extra-5).
+bits, which took the synthesized area to 612,235 um2 (52.99% at the start,
+the floorplan check failing above 53.00% and more than half a point below)
+and the power at 150 MHz from 70.51 to 54.35 mW; each SRAM's capture
+registers on a root of their own and each SRAM's lead set from its read's
+slack, reported and checked by the insertion script (seen to fail on
+rel-9's routed database, record `leads-1`), so that the ECO stage skews no
+capture register; an ECO buffer in front of each SRAM input over 90% of its
+view's slew limit (rel-11 failed sign-off on two such inputs); a diode on
+each SRAM input over 50% of the antenna limit (rel-12 failed the strict
+antenna check behind GS2's `A_ADDR[5]`, where the macro's abstract
+understates the ratio by a factor of 1.52; rel-16 passes it with 22 of its
+41 margin diodes on SRAM pins); no spare cells; the review rows A1 to A7;
+SIGNOFF PASS for both configurations in rel-16 with every own script
+passing, and `signoff run --release` passing on both; the frame-end bench
+in `make check-bench` (record `frame-end-1`). In rel-16 every SRAM capture register is clocked from its SRAM's capture
+root, no register has a skew buffer (the refinement multiplier's product
+registers meet setup with a cycle of their own), and the LEF's partial
+metal areas of each signal pin include the routed wire to its port buffer
+and diode.
 
 Open:
 
-- Release 1.3 is not signed off. In rel-12 the strict antenna check fails
-  on one gate inside GS2 (cumulative ratio 206.98 against 200, on the net
-  of `A_ADDR[5]`), where `check_antennas` reads 136.40 on Metal3 before the
-  driver joins, under the ECO's share of 140 for an SRAM pin: the macro's
-  abstract understates that input by a factor of 1.52. Every other own
-  script passes on rel-12 (record `rel-12`). Commit baffba2 judges the
-  margin again after each routing; run eco-14 repeated the ECO with it on
-  rel-12's routed database and kept the same marker, which showed the cause.
-  Commit f0b00c9 lowers the SRAM pins' share to 50%; run eco-15 repeats the
-  ECO with it on rel-12's routed database and had not ended at landing (its
-  first round gave 39 diodes before routing, and GS3's `A_DIN[62]` fell
-  under its share only with its third diode). A release run from a clean
-  checkout of the fixed commit, with its record and `signoff run
-  --release`, is still to be made, and the README and plan name release
-  1.3 only then.
+- Release 1.3 is not named. The routed cell area of rel-16, 849,841 um2, is
+  15,087 um2 below rel-9's, against the goal of 23,100 um2. rel-12, on the
+  RTL before the frame-end fix, met the goal with 839,160 um2, 2,668 um2 to
+  spare. In rel-16 synthesis gave 1,080 um2 more and the repair at global
+  route inserted 1,346 buffers and resized 1,620 cells, against 900 and
+  1,297 in rel-12 (record `rel-16`), so the margin does not survive a
+  change of one gate. `signoff run --release` passes for both
+  configurations on rel-16's record commit.
 - A margin diode that the router joins above the layer that is over the
   share does not lower the ratio, and the ECO stage fails when a pin is
-  still over its share after three passes (eco-15 reached the third).
-- Size: 41,282 logic cells and 50,843 placed (rel-12) against the sheet's
+  still over its share after three passes (eco-15 reached the third; rel-16
+  needed at most two).
+- Size: 41,195 logic cells and 51,691 placed (rel-16) against the sheet's
   estimate of about 31,000, with `WINDOW_DEPTH` at 16, the end of its
   range. The specification (Size) and the plan state the corrected planned
-  size from this count, by unit, and the design is on it, so the list of
-  pending rows is empty; the sheet's figure is not met.
-- Mutant survivors of the sign-off draw in rel-12: 9, 18, 93, 95 and 107
+  size of about 41,300 and 50,800 from rel-12's count, by unit, and the
+  design is on it, so the list of pending rows is empty; the sheet's figure
+  is not met.
+- Mutant survivors of the sign-off draw in rel-16: 9, 18, 93, 95 and 107
   (the faults that were 9, 18, 92, 94 and 106 in rel-9; rel-9's 101,
   `scan_en` stuck at 1 in the gates' test enable, is now caught). Each has a
   test of the project's own that fails on it, outside the draw: the
@@ -183,6 +188,9 @@ Open:
   bench for the others (records `mutants-2` and `monitors-2`). These tests
   reach inside the block or test one unit, so the sign-off draw, which runs
   only the block bench, still counts the five as survivors.
+- The frame-end bench does not compare recovered pixels with the model, and
+  plays no stray pixels after an early `vi_eol` and no line error on lines
+  other than H-1 (record `frame-end-1`).
 - The cause of the small differences between two runs of the same inputs
   from the clock-tree stage on (rel-11 and rel-12) is not known.
 
