@@ -102,7 +102,7 @@ installs Icarus Verilog and NumPy where they are missing.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing check, the test command of this repository (`.ci/run`), 24 minutes with an empty HOME on baffba2, beside two flow runs |
+| `make ci` | the landing check, the test command of this repository (`.ci/run`), 16 minutes with an empty HOME on cd8274e, beside a flow run |
 | `make` | every stage to GDS at 6.666 ns, then the hand-off views into `build/dhz/handoff` |
 | `make signoff` | `make`, the sign-off command for both grades with `--record`, and the project's checks: scan shift on the final netlist, four-state reset run, clock insertion, floorplan and pins, strict antenna check, hand-off views; fails if any part fails |
 | `make handoff`, `make check-handoff` | the hand-off views (SDC of both grades) and their checks |
