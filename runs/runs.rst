@@ -61,6 +61,7 @@ eco-15        ECO (unfinished)       f0b00c9    n/a    n/a    n/a      n/a      
 frame-end-1   frame-end bench        see record n/a    n/a    n/a      n/a       n/a   n/a     n/a
 rel-16        make signoff, PASS     9e96e98    0.073  0      0.046    0         0     849,841 51,691
 drc-extra-6   extra DRC rules        9e96e98    n/a    n/a    n/a      n/a       0     n/a     n/a
+area-2        ECO downsizing (stop)  see record -0.139 -0.233 0.033    n/a       n/a   n/a     n/a
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -199,3 +200,9 @@ passed on its record commit for both (record ``rel-16.rst``).
 
 ``drc-extra-6`` ran the kit's extra DRC rules on rel-16's layout (record
 ``drc-extra-6.rst``).
+
+``area-2`` repeated rel-16's ECO stage on its routed database with a
+downsizing pass after each round's hold repair, to win back the area that
+rel-16 lacks. It lost setup at 150 MHz (-0.139 ns after the first round)
+and was stopped in the second round, and the flow does not use it (record
+``area-2.rst``).
