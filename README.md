@@ -167,7 +167,9 @@ Open:
   spare. In rel-16 synthesis gave 1,080 um2 more and the repair at global
   route inserted 1,346 buffers and resized 1,620 cells, against 900 and
   1,297 in rel-12 (record `rel-16`), so the margin does not survive a
-  change of one gate. `signoff run --release` passes for both
+  change of one gate. A downsizing pass in the ECO stage on rel-16's routed
+  database (run area-2, not in the flow) lost setup at 150 MHz, so the area
+  has to be won before routing. `signoff run --release` passes for both
   configurations on rel-16's record commit.
 - A margin diode that the router joins above the layer that is over the
   share does not lower the ratio, and the ECO stage fails when a pin is
