@@ -27,10 +27,10 @@ early. The clock tree gives each SRAM the lead over its own capture
 registers that its read needs, and the ECO stage buffers SRAM inputs near
 their slew limit and puts a diode on every SRAM input over half the
 antenna limit. Its run rel-16 (`make signoff` from a clean checkout of
-9e96e98, record commit 5109ba7) gives SIGNOFF PASS for both configurations,
-and every own script passes, the strict antenna check among them, and
-`signoff run --release` passes for both on the record commit. The
-routed cell area of rel-16 is 15,087 um2 below rel-9's, short of the 23,100
+9e96e98, record commit 5109ba7) gives SIGNOFF PASS for both configurations
+with every own script passing, the strict antenna check among them, and
+`signoff run --release` passes for both on the record commit. The routed
+cell area of rel-16 is 15,087 um2 below rel-9's, short of the 23,100
 um2 that release 1.3 asks for (rel-12, on the RTL before the fix, was
 25,768 um2 below), so release 1.3 is not named.
 
@@ -153,11 +153,11 @@ understates the ratio by a factor of 1.52; rel-16 passes it with 22 of its
 41 margin diodes on SRAM pins); no spare cells; the review rows A1 to A7;
 SIGNOFF PASS for both configurations in rel-16 with every own script
 passing, and `signoff run --release` passing on both; the frame-end bench
-in `make check-bench` (record `frame-end-1`). In rel-16 every SRAM capture register is clocked from its SRAM's capture
-root, no register has a skew buffer (the refinement multiplier's product
-registers meet setup with a cycle of their own), and the LEF's partial
-metal areas of each signal pin include the routed wire to its port buffer
-and diode.
+in `make check-bench` (record `frame-end-1`). In rel-16 every SRAM capture
+register is clocked from its SRAM's capture root, no register has a skew
+buffer (the refinement multiplier's product registers meet setup with a
+cycle of their own), and the LEF's partial metal areas of each signal pin
+include the routed wire to its port buffer and diode.
 
 Open:
 
