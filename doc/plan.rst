@@ -776,6 +776,14 @@ cycles a node, three flush rows of a 160 x 96 frame take 3 x 15 x 38 = 1,710
 cycles and of a 1280 x 960 frame 3 x 85 x 38 = 9,690 cycles, both inside the
 vertical blanking that the specification requires.
 
+The selects of the box sums (``acc_a``, ``acc_b``) are registers loaded
+from the next phase, so the box-sum adders start from a flop rather than
+from the phase counter's compares (1.34 ns at the slow corner from the
+counter's output to the select of the 19-bit adder in rel-16, whose worst
+setup path at 150 MHz it was). They reset with the phase counter, and the
+assertion ``a_ab_select`` checks in every bench cycle that they equal the
+decode of the phase.
+
 Timing budgets
 --------------
 

@@ -703,51 +703,73 @@ module dhz_refine
 
   assign down_c = c_fresh ? b_fresh_q : rb1_q;
 
+  // The selects of the box sums are registered from the next phase, so that no phase compare
+  // lies in front of their adders. They reset with the phase, and a_ab_select checks them
+  // against ab_select(phase) in every cycle.
+  typedef struct packed {
+    logic en;         // phases 3 to 6 and 8 to 10
+    logic load;       // phases 3 and 8
+    logic zero_top;   // phase 3: a top node has no upper row
+    logic zero_low;   // phase 5: a second middle row only for a top node
+    logic down;       // phase 6
+    logic left;       // phase 8
+    logic centre;     // phase 9
+    logic right;      // phase 10
+  } ab_sel_t;
+
+  function automatic ab_sel_t ab_select(input logic [5:0] p);
+    ab_sel_t s;
+    s.en       = ((p >= PH_CAP_UP) && (p <= 6'd6)) || ((p >= 6'd8) && (p <= 6'd10));
+    s.load     = (p == PH_CAP_UP) || (p == 6'd8);
+    s.zero_top = (p == PH_CAP_UP);
+    s.zero_low = (p == 6'd5);
+    s.down     = (p == 6'd6);
+    s.left     = (p == 6'd8);
+    s.centre   = (p == 6'd9);
+    s.right    = (p == 6'd10);
+    return s;
+  endfunction
+
+  ab_sel_t            ab_sel;
   logic               ab_load;
   logic               ab_en;
   logic signed [15:0] a_add;
   logic signed [18:0] b_add;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ab_sel <= ab_select('0);
+    end else begin
+      ab_sel <= ab_select(phase_d);
+    end
+  end
+
   always_comb begin
-    ab_load = 1'b0;
-    ab_en   = 1'b1;
+    ab_load = ab_sel.load;
+    ab_en   = ab_sel.en;
     a_add   = 16'(rb1_q.a);
     b_add   = 19'(rb1_q.b9);
-    unique case (phase)
-      // the upper row is taken in its only cycle, or stood in for by a second middle row
-      PH_CAP_UP: begin
-        ab_load = 1'b1;
-        if (c_top) begin
-          a_add = '0;
-          b_add = '0;
-        end
-      end
-      PH_MID: ;
-      6'd5: begin
-        if (!c_top) begin
-          a_add = '0;
-          b_add = '0;
-        end
-      end
-      6'd6: begin
-        a_add = 16'(down_c.a);
-        b_add = 19'(down_c.b9);
-      end
-      6'd8: begin
-        ab_load = 1'b1;
-        a_add   = 16'(win_c_l.sa);
-        b_add   = 19'(win_c_l.sb);
-      end
-      6'd9: begin
-        a_add = 16'(win_c_c.sa);
-        b_add = 19'(win_c_c.sb);
-      end
-      6'd10: begin
-        a_add = 16'(win_c_r.sa);
-        b_add = 19'(win_c_r.sb);
-      end
-      default: ab_en = 1'b0;
-    endcase
+    if (ab_sel.down) begin
+      a_add = 16'(down_c.a);
+      b_add = 19'(down_c.b9);
+    end
+    if (ab_sel.left) begin
+      a_add = 16'(win_c_l.sa);
+      b_add = 19'(win_c_l.sb);
+    end
+    if (ab_sel.centre) begin
+      a_add = 16'(win_c_c.sa);
+      b_add = 19'(win_c_c.sb);
+    end
+    if (ab_sel.right) begin
+      a_add = 16'(win_c_r.sa);
+      b_add = 19'(win_c_r.sb);
+    end
+    // the upper row is taken in its only cycle, or stood in for by a second middle row
+    if ((ab_sel.zero_top && c_top) || (ab_sel.zero_low && !c_top)) begin
+      a_add = '0;
+      b_add = '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -858,6 +880,7 @@ module dhz_refine
   /* verilator lint_off SYNCASYNCNET */
   a_divider_ready: assert property (@(posedge clk)
     !rst_n || !running || div_valid || !(((phase == PH_OMEGA) && a_on) || ((phase == PH_A) && b_on)));
+  a_ab_select: assert property (@(posedge clk) !rst_n || ab_sel == ab_select(phase));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
