@@ -7,8 +7,8 @@ formatter at its east edge, flop to flop on the shared pixel clock. Software
 reaches it over APB at the south edge. The block is delivered as a hard macro
 with the views listed at the end of these notes.
 
-The figures of these notes come from run rel-16, ``make signoff`` from a
-clean checkout of commit 9e96e98, unless a section names another run. Its
+The figures of these notes come from run rel-17, ``make signoff`` from a
+clean checkout of commit 8187966, unless a section names another run. Its
 layout is the one that the block hands to chip integration, and the
 delivered views are made from its final database. Release 1.3 is not signed
 off yet (its state is in Odivelas-DHZ, Status).
@@ -33,25 +33,25 @@ assumption about their phase. ``clk`` is also the pixel clock of the tone
 mapper and the formatter. Inside the block the insertion delay on ``clk`` is at
 most 2.7 ns to every flop and macro clock pin, the same as in those two
 neighbours, so the chip balances the three blocks at their clock pins. In the
-delivered layout (run rel-16) it is 0.803 to 2.338 ns at the slow corner,
-with a mean of 1.967 ns at the registers (release 1.2, run rel-9: 1.040 to
+delivered layout (run rel-17) it is 0.779 to 2.358 ns at the slow corner,
+with a mean of 1.953 ns at the registers (release 1.2, run rel-9: 1.040 to
 2.285 ns). The earliest sinks are the SRAM clock pins. The insertion does
 not depend on the grade. The Liberty arcs include this insertion delay.
 
 Each SRAM's clock pin leads its own capture registers by what its read
-needs; the insertion script reports it (slow corner, run rel-16):
+needs; the insertion script reports it (slow corner, run rel-17):
 
 ====== ============ ================= ========= ============= ===========
 Macro  Clock (ns)   Capture, earliest Lead (ns) Read slack    Lead needed
 ====== ============ ================= ========= ============= ===========
-GS0    0.812        2.013             1.201     0.384         0.817
-GS1    0.803        2.003             1.199     0.384         0.815
-GS2    0.879        2.115             1.237     0.430         0.807
-GS3    0.905        2.142             1.237     0.432         0.805
-GS4    1.234        2.327             1.093     0.302         0.791
-ST     1.164        2.010             0.846     1.400         none
-RB0    1.831        2.075             0.244     0.735         none
-RB1    1.551        2.004             0.453     0.928         none
+GS0    0.798        2.000             1.203     0.386         0.817
+GS1    0.779        1.981             1.201     0.386         0.816
+GS2    0.844        2.076             1.232     0.429         0.803
+GS3    0.916        2.148             1.232     0.424         0.808
+GS4    1.252        2.345             1.093     0.301         0.792
+ST     1.114        1.957             0.843     1.395         none
+RB0    1.820        2.063             0.243     0.738         none
+RB1    1.528        1.981             0.453     0.931         none
 ====== ============ ================= ========= ============= ===========
 
 The leads are inside the block and change nothing at its pins.
@@ -191,12 +191,12 @@ sized for a bound of 0.38 W at 120 MHz, which scales to about 0.48 W at
 at the 120 MHz bound and about 43 mV at the 150 MHz bound, more than the
 block's whole allowance. The chip's TopMetal2 straps must therefore cross the
 block at most 500 um apart, which keeps that part under 4.5 mV at either
-grade. At 150 MHz the power of the sustained workload is 54.35 mW at the
-typical corner (43.63 mW at 120 MHz), and the block's own static drop is
-then at most 0.127% (1.52 mV) on either rail (sign-off run rel-16 of
-``dhz150``; 0.101%, 1.22 mV, at 120 MHz). At 150 MHz the clock network
-takes 25.20 mW, the registers 20.28 mW, the logic 8.66 mW and the SRAMs
-0.21 mW; at 120 MHz 20.25, 16.27, 6.94 and 0.17 mW (record rel-16 gives the
+grade. At 150 MHz the power of the sustained workload is 54.56 mW at the
+typical corner (43.80 mW at 120 MHz), and the block's own static drop is
+then at most 0.132% (1.58 mV) on either rail (sign-off run rel-17 of
+``dhz150``; 0.106%, 1.27 mV, at 120 MHz). At 150 MHz the clock network
+takes 25.64 mW, the registers 20.24 mW, the logic 8.47 mW and the SRAMs
+0.21 mW; at 120 MHz 20.61, 16.25, 6.78 and 0.17 mW (record rel-17 gives the
 split by unit). Release 1.2 (run rel-9) drew 70.51 mW at 150 MHz and
 56.84 mW at 120 MHz. The plan derives the grid, section Power grid.
 
@@ -271,8 +271,8 @@ Chains                             Clock    Ports
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz
 at most. ``test_mode`` holds both reset synchronizers released and both clock
-gates open. In the final layout (run rel-16) chains 0 to 8 hold 561 or
-562 flops each and chain 9 holds 506, 5,557 scan flops in all. The
+gates open. In the final layout (run rel-17) chains 0 to 8 hold 562 or
+563 flops each and chain 9 holds 506, 5,565 scan flops in all. The
 hand-off file ``dhz_scan_chains.csv`` gives every chain's flops in shift
 order, generated from the final database, and ``make check-scan`` shifts a
 pattern through every chain of the final netlist. The sign-off modes are func and shift only,
@@ -527,7 +527,7 @@ edges and on Metal3 at the east and west edges. ``VDD`` and ``VSS`` are the
 The writer gives no antenna figures, so the hand-off step adds them to each
 signal pin: the sums of ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` over the
 cell pins on the pin's net, taken from the cells' LEF (94 inputs with a
-gate, 171 pins with diffusion in run rel-16).
+gate, 171 pins with diffusion in run rel-17).
 
 In ``dhz_pins.csv`` the pins of an edge are numbered from its south-west end,
 with x rising on the north and south edges and y rising on the east and west
@@ -566,13 +566,13 @@ models therefore hold nominal delays of the block at each corner:
 ``rst_n`` and ``presetn`` have a setup arc from their 8.333 ns bound and no
 hold arc.
 
-Clock insertion in the models (run rel-16):
+Clock insertion in the models (run rel-17):
 
 ======== ================== ==================
 Clock    Slow, min to max   Fast, min to max
 ======== ================== ==================
-``clk``  0.73 to 2.19 ns    0.32 to 0.97 ns
-``pclk`` 0.67 to 1.24 ns    0.30 to 0.55 ns
+``clk``  0.71 to 2.21 ns    0.31 to 0.98 ns
+``pclk`` 0.66 to 0.95 ns    0.29 to 0.43 ns
 ======== ================== ==================
 
 The ``pclk`` insertion is longer than in release 1.2 (0.44 to 0.58 ns at
@@ -582,18 +582,18 @@ sit behind a clock gate of their own.
 The models carry no on-chip variation of the block's own clock tree and
 paths. Under the port budgets of these notes, a model gives more slack than
 sign-off does. The figures below are the model's slack less the worst
-sign-off slack of each port (run rel-16). A positive
+sign-off slack of each port (run rel-17). A positive
 figure means the model is optimistic.
 
 ================= ================== ================== ================== ==================
 Ports             Slow setup         Slow hold          Fast setup         Fast hold
 ================= ================== ================== ================== ==================
-pixel inputs      +214 to +258 ps    +192 to +225 ps    +91 to +109 ps     +90 to +99 ps
-pixel outputs     +56 to +65 ps      -10 to -2 ps       +21 to +25 ps      -2 to +2 ps
-APB inputs        +126 to +343 ps    +72 to +147 ps     +56 to +130 ps     +35 to +63 ps
-APB outputs       +96 to +111 ps     -49 to -36 ps      +30 to +35 ps      -13 to -9 ps
-scan inputs       +73 to +271 ps     +142 to +263 ps    +37 to +111 ps     +55 to +111 ps
-scan outputs      +78 to +147 ps     -0.4 to +41 ps     +28 to +48 ps      +5 to +17 ps
+pixel inputs      +233 to +257 ps    +202 to +228 ps    +101 to +108 ps    +94 to +101 ps
+pixel outputs     +62 to +72 ps      -4 to +5 ps        +23 to +27 ps      -0.2 to +4 ps
+APB inputs        +149 to +318 ps    +93 to +163 ps     +63 to +127 ps     +42 to +66 ps
+APB outputs       +99 to +113 ps     -44 to -33 ps      +33 to +37 ps      -11 to -7 ps
+scan inputs       +72 to +256 ps     +134 to +229 ps    +35 to +105 ps     +53 to +99 ps
+scan outputs      +94 to +141 ps     -6 to +52 ps       +33 to +47 ps      +2 to +20 ps
 ================= ================== ================== ================== ==================
 
 The chip must hold this margin at the block's ports when it times them with
@@ -655,20 +655,20 @@ The last two checks tie the models to sign-off through one STA in which only
 the driving cells and the derates differ. The check also writes the model's
 slack against sign-off for each port, which gives the table above.
 
-Results on run rel-16:
+Results on run rel-17:
 
 ========================= =================================== ===================================
 Check                     Slow                                Fast
 ========================= =================================== ===================================
-model against STA         332 arcs, worst 0.88 ps             332 arcs, worst 0.77 ps
-STA against sign-off      315 slacks on 160 ports, 0.00 ps    315 slacks on 160 ports, 0.00 ps
+model against STA         332 arcs, worst 0.82 ps             332 arcs, worst 0.97 ps
+STA against sign-off      312 slacks on 159 ports, 0.00 ps    312 slacks on 159 ports, 0.00 ps
 ========================= =================================== ===================================
 
-Both tables above come from the views of run rel-16: the insertion from the
+Both tables above come from the views of run rel-17: the insertion from the
 Liberty's clock tree path arcs, and the slack by port class from the check's
 per-port listing (``check/model_against_signoff_CORNER.tsv``), whose widest
-figures are setup +55.9 to +342.9 ps and hold -48.6 to +262.8 ps at the slow
-corner, and setup +20.9 to +129.7 ps and hold -12.5 to +110.5 ps at the fast
+figures are setup +62.3 to +318.4 ps and hold -44.0 to +228.5 ps at the slow
+corner, and setup +22.8 to +126.8 ps and hold -10.9 to +100.5 ps at the fast
 corner. Release 1.2's views (run rel-9) gave setup +57.8 to +310.8 ps and
 hold -24.0 to +223.2 ps at the slow corner.
 
@@ -693,7 +693,7 @@ shift mode does not use.
 Not checked
 -----------
 
-The release sign-off (run rel-16) judges the one layout in both
+The release sign-off (run rel-17) judges the one layout in both
 configurations, ``dhz`` and ``dhz150``. These parts lie outside what its
 checks and the project's own scripts cover:
 
@@ -701,11 +701,11 @@ checks and the project's own scripts cover:
   pins and the metal around them are checked.
 - The kit's density rules were not run. The extra DRC rules are left out of
   the sign-off configuration, as at a release of this size. They ran on the
-  layout of rel-16 with no marker (run drc-extra-6).
+  layout of rel-17 with no marker (run drc-extra-7).
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0,
-  do not compare ``scan_out``, and rest 8 of 18,973 compare points (the
+  do not compare ``scan_out``, and rest 8 of 18,997 compare points (the
   luma bits of ``u_luma``) on 20,000 random cycles rather than a proof
-  (run rel-16).
+  (run rel-17).
 - Capture with ``test_mode`` high is not timed as a mode of its own.
 - Power comes from activity without cell delays, so glitch power is left out.
   The IR drop is static, with ideal supplies at the block's TopMetal1 pins.

@@ -8,8 +8,8 @@ that grid with a guided filter, and recover every pixel of the following frame
 from the refined grid. The block is one flat level, ``dhz``, on IHP SG13G2,
 with eight SRAM macros. One layout is signed off at two speed grades at the
 slow corner (1.08 V, 125 C), as ``dhz`` at 120 MHz and as ``dhz150`` at
-150 MHz. It has 41,195 logic cells after synthesis and 51,691 standard cells
-after placement and repair (run rel-16).
+150 MHz. It has 41,162 logic cells after synthesis and 51,545 standard cells
+after placement and repair (run rel-17).
 
 We keep the block flat. A flat OpenROAD run of this size fits the machine, and
 one level needs no abstracts and no split of budgets between levels.
@@ -870,15 +870,15 @@ on a fresh extraction scaled per corner as sign-off scales it:
   round and 180 in the second in rel-9). No other register is skewed. The
   refinement multiplier, which needed six such buffers in release 1.1, has a
   cycle of its own. Since release 1.3 the tree builds each SRAM's lead over
-  its capture registers (section SRAM leads), and the rel-16 layout has no
-  skew buffer.
+  its capture registers (section SRAM leads), and the layouts of rel-16 and
+  rel-17 have no skew buffer.
 * an SRAM input over 90% of its view's slew limit at the slow corner (0.5952
   ns) gets a ``sg13g2_buf_4`` just outside the macro's halo in front of the
   pin. rel-11 failed sign-off on two such inputs (GS0 ``A_DIN[14]``,
   0.618 ns), which the earlier rule left to the macro's own limit; on its
-  routed database the rule finds those two and two more. In rel-16 no SRAM
-  input needs the buffer, and the worst reads 0.527 ns at sign-off (GS3
-  ``A_DIN[14]``).
+  routed database the rule finds those two and two more. In rel-17 no SRAM
+  input needs the buffer, and the worst reads 0.515 ns at sign-off (GS3
+  ``A_DIN[54]``).
 * a signal net with a standard-cell pin over 95% of the slew limit, or over
   a capacitance limit, gets a ``sg13g2_buf_4`` beside its driver that takes
   over its loads. In route-150-2 one store AND-OR output, a
@@ -899,7 +899,7 @@ on a fresh extraction scaled per corner as sign-off scales it:
   the share of an SRAM pin is 50%. Since commit baffba2 the margin is also
   judged again after each round's detailed route, and diodes are added and
   routed until no pin is over its share (records rel-12 and eco-14). In
-  rel-16, 22 of the 41 margin diodes sit on SRAM pins, no pin is over its
+  rel-17, 24 of the 45 margin diodes sit on SRAM pins, no pin is over its
   share after routing, and the strict antenna check passes.
 * every input port that drives a gate gets a diode beside its pin, so that
   the chip's wire to the pin cannot charge the gates behind it.
@@ -985,7 +985,7 @@ at 16, the end of its range, the release 1.3 RTL gave 41,282 logic cells
 after synthesis and 50,843 placed cells (sign-off figures ``logic_cells``
 and ``placed_cells`` of run rel-12), so the corrected planned size is about
 41,300 cells after synthesis and 50,800 placed, as the specification (Size)
-states. The layout of rel-16 has 41,195 and 51,691, within 2% of it. By
+states. The layout of rel-17 has 41,162 and 51,545, within 2% of it. By
 unit, from the same
 synthesis settings with the hierarchy kept (``make area-tables``, record
 area-1; not optimized across units, so its total is higher):
@@ -1020,11 +1020,12 @@ the outline, pins, macros, function and latency of release 1.2, to be
 signed off in both configurations, and recovers area and power at their
 cause. Its first release run (rel-11) failed sign-off only on the slew at
 two SRAM data inputs, which the ECO stage now buffers (section Closure). The
-current layout is that of run rel-16, ``make signoff`` from a clean checkout
-of 9e96e98, whose RTL raises ``ev_frame_end`` only when line H-1 reaches
-column W-1. It gives SIGNOFF PASS in both configurations, and the project's
-strict antenna check passes on it (section Closure). Release 1.3 is not
-signed off yet.
+current layout is that of run rel-17, ``make signoff`` from a clean checkout
+of 8187966, whose RTL raises ``ev_frame_end`` only when line H-1 reaches
+column W-1 and registers the refinement's box-sum selects (section
+Speed grades). It gives SIGNOFF PASS in both configurations, and the
+project's strict antenna check passes on it (section Closure). Release 1.3
+is not signed off yet.
 
 The area by unit and cell class (record area-1) showed flops at 43% of the
 synthesized area, and 2,863 of the 5,557 flops with a load enable, each bit
@@ -1040,18 +1041,22 @@ wide multiplies are already split into byte products, and is not used.
 
 Each SRAM's clock leads its own capture registers by what its read needs,
 built in the tree (section SRAM leads), so the ECO stage skews no capture
-register. The figures of the layout are in the runs table (rel-16).
+register. The figures of the layout are in the runs table (rel-17).
 
-The routed cell area is 849,841 um2, 15,087 um2 below rel-9's 864,928 um2.
+The routed cell area is 843,767 um2, 21,161 um2 below rel-9's 864,928 um2.
 The release 1.3 goal of at least 23,100 um2 below rel-9 (Design review,
-Review of the area and power recovery) is therefore missed on rel-16. The
-earlier layout of rel-12 met it at 25,768 um2. The difference lies in more
-repair at global route, with 1,346 buffers inserted and 1,620 cells resized
-against 900 and 1,297 in rel-12, and in 1,080 um2 more synthesized area
-(612,235 against 611,155 um2, a starting utilization of 52.99%).
+Review of the area and power recovery) is therefore missed on rel-17. The
+earlier layout of rel-12 met it at 25,768 um2. The difference lies mainly
+in more repair at global route, with 1,197 buffers inserted and 1,654 cells
+resized in the first pass against 900 and 1,297 in rel-12; the synthesized
+area is 609,295 um2 against rel-12's 611,155 um2.
 
-The power of the sustained workload at 150 MHz is 54.35 mW, 22.9% below
-rel-9's 70.51 mW (43.63 mW at 120 MHz). The clock network takes 25.20 mW
-against 33.91 mW in rel-9, and the registers 20.28 against 27.81 mW. Setup
-at 150 MHz is +0.073 ns (+1.740 ns at 120 MHz), on the refinement's phase
-counter into its accumulator ``acc_b``, the path that rel-9 had.
+The power of the sustained workload at 150 MHz is 54.56 mW, 22.6% below
+rel-9's 70.51 mW (43.80 mW at 120 MHz). The clock network takes 25.64 mW
+against 33.91 mW in rel-9, and the registers 20.24 against 27.81 mW. Setup
+at 150 MHz is +0.161 ns (+1.828 ns at 120 MHz), in the recovery unit from
+``half_r13`` into ``gain_r14``. The path from the refinement's phase
+counter into ``acc_b``, which was the worst in rel-9 and rel-16, no longer
+has the phase compares in it. On another machine rel-16's commit missed it
+by 0.010 ns (record repro-1), so a margin of less than about 0.1 ns at
+150 MHz does not carry from one machine to the next.

@@ -62,6 +62,9 @@ frame-end-1   frame-end bench        see record n/a    n/a    n/a      n/a      
 rel-16        make signoff, PASS     9e96e98    0.073  0      0.046    0         0     849,841 51,691
 drc-extra-6   extra DRC rules        9e96e98    n/a    n/a    n/a      n/a       0     n/a     n/a
 area-2        ECO downsizing (stop)  see record -0.139 -0.233 0.033    n/a       n/a   n/a     n/a
+repro-1       final, slack check     3c196e0    -0.010 -0.010 0.051    0         n/a   n/a     n/a
+rel-17        make signoff, PASS     8187966    0.161  0      0.050    0         0     843,767 51,545
+drc-extra-7   extra DRC rules        8187966    n/a    n/a    n/a      n/a       0     n/a     n/a
 ============= ====================== ========== ====== ====== ======== ========= ===== ======= =======
 
 Hold in ``place-1`` is before the clock tree, with ideal clocks. ``rel-1`` is
@@ -206,3 +209,21 @@ downsizing pass after each round's hold repair, to win back the area that
 rel-16 lacks. It lost setup at 150 MHz (-0.139 ns after the first round)
 and was stopped in the second round, and the flow does not use it (record
 ``area-2.rst``).
+
+``repro-1`` rebuilt rel-16's inputs (commit 3c196e0) with ``make signoff``
+on another machine, stopped after the final stage, and ran the sign-off
+slack check of ``dhz150`` on it: setup at 150 MHz misses by 0.010 ns on the
+refinement's phase counter into ``acc_b[17]``, which rel-16 met by 0.073 ns
+(record ``repro-1.rst``).
+
+``rel-17`` is ``make signoff`` from a clean checkout of 8187966, which
+registers the refinement's box-sum selects from the next phase, on the
+machine of repro-1. Both configurations give SIGNOFF PASS and every own
+script passes, the strict antenna check among them; its record commit is
+75738ad. Its WNS is that of ``dhz150`` (``dhz`` has +1.828 ns). Its routed
+cell area is 21,161 um2 below rel-9's, short of the release 1.3 goal, and
+``signoff run --release`` passed on its record commit for both (record
+``rel-17.rst``).
+
+``drc-extra-7`` ran the kit's extra DRC rules on rel-17's layout (record
+``drc-extra-7.rst``).
