@@ -171,3 +171,21 @@ sign-off's ``power/instances.tsv``, mW)::
 
 At 120 MHz (``dhz``): clock 20.61, registers 16.25, logic 6.78, macros
 0.17, total 43.80 mW.
+
+Release runs
+------------
+
+``signoff run --release -j 4`` in clean clones of the record commit 75738ad
+under ``/work``, one for each configuration, on this layout (``-D layout=``
+its build folder)::
+
+  PASS  lock         3 of 3 items passed
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS dhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS dhz150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules ran on this layout with no marker (record
+``drc-extra-7``). The strict antenna check found no marker (``PASS
+antenna-strict: no marker``), and the hand-off views pass their checks
+(``PASS hand-off views, 0 failed``; the figures are in the integration
+notes).
